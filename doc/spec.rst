@@ -1,0 +1,269 @@
+Specification of the dedup subsystem
+====================================
+
+The dedup subsystem sits on the outbound path of a 300G WAN optimization
+accelerator. It cuts host jobs into content-defined chunks, hashes each
+chunk with SHA-256 and looks the digest up in a distributed index, so the
+encoder downstream can send a reference in place of data it has sent
+before. What is seen at the ports and registers is in ``interface.rst``.
+This document gives the structure behind it, the floorplan and the
+clocking, and derives the main sizes and margins.
+
+The design is one top level, ``dedup_top`` (the spine), and four
+instances ``u_engine_0`` to ``u_engine_3`` of one hardened partition,
+``dedup_engine``. The kit is ASAP7 and the core clock is 1.475 GHz at the
+slow corner (SS, 0.63 V, 100 C).
+
+Data flow
+---------
+
+A job enters at the west edge as 256-bit beats. The distributor gives each
+job to a free engine and unpacks the beats into 64-bit words, so each
+engine takes 8 bytes a cycle. In the engine the chunker hashes the bytes
+and marks chunk ends, the staging writer stores each chunk in a 24 KB
+buffer starting on a fresh 16-byte word, and the dispatcher hands finished
+chunks to idle SHA-256 cores. A core's digest goes to its lookup slot, the
+slot sends a lookup through the hub at the centre of the spine to the home
+shard (which may be in any engine), and the response comes back to the
+slot, which sends the descriptor to the merge. The merge queue feeds a
+pipeline to the egress at the east edge.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Engine lanes
+     - 8 bytes a cycle
+     - 32 bytes a cycle of ingress shared by four engines
+   * - Digest cores
+     - ``NUM_CORES`` = 8
+     - 27 bytes a cycle / 4 engines / 0.86 bytes a cycle a core
+   * - Staging
+     - 6 x 256 x 16 bytes
+     - 24 KB per engine, 12 maximum-size chunks
+   * - Index
+     - 4 shards x 256 sets x 4 ways
+     - 4,096 entries, one 256x128 SRAM a way
+   * - Descriptor credits
+     - 4 per engine
+     - merge queue of 16
+   * - Scan chains
+     - 11 core + 1 ring per engine, 3 + 1 at the top
+     - at most 2,000 flops a chain
+
+Engine pipeline
+---------------
+
+Chunker
+~~~~~~~
+
+The chunker takes a word of up to 8 bytes a cycle. Each byte lane reads
+its gear value from its own 256x32 SRAM, addressed by the byte. Lane *k*
+(0 first) needs ``h_k = (h << (k+1)) + S_k`` where ``S_k`` is the sum of
+``gear[b_j] << (k-j)`` for ``j <= k``, so the only loop in the hash is one
+32-bit add a beat, ``h' = (h << 8) + S_7``. The prefix sums are computed in
+a pipeline ahead of the loop, and each lane's mask test is registered.
+
+The boundary decision is a one-cycle loop on the 12-bit chunk length ``n``
+(bytes of the current chunk before this beat). Lane *k* ends a chunk if its
+mask matched and ``n + k + 1 >= 128``, or if ``n + k + 1 == 2048``. The
+first such lane wins, and the new length is the count of bytes after it.
+Because 128 is larger than a beat, at most one such end falls in a beat.
+The job's last byte ends the final chunk, which can add a second end in the
+last beat. The thresholds are compared against ``n`` with constants only
+(``n >= 127 - k`` and ``n == 2047 - k``), so the loop is a 12-bit compare,
+an 8-way priority select and a 4-bit add. It must keep 100 ps of setup slack
+at the slow corner, because normalized chunking will add a second mask to
+it.
+
+Hash and length restart at every job, and the mask is latched at the
+job's first word. The gear generator writes all eight tables at once, one
+address a cycle, from the seed (``interface.rst``), after the first
+configuration delivery that follows a core reset and whenever the
+delivered seed differs from the one the tables were built from. It waits
+until no job is inside the chunker, and holds ``strm_ready`` low for the
+256 cycles.
+
+Staging
+~~~~~~~
+
+Six 256x128 SRAMs form one circular buffer of 1,536 words of 16 bytes.
+Word *w* is at bank ``w mod 6``, row ``w div 6``; the writer and the cores
+step through (bank, row) pairs and never divide. Each chunk starts on a
+fresh word. The writer packs the chunker's bytes into a 16-byte word and
+queues full words; one beat can close up to three words (a word filled,
+the tail of a chunk, and a short final chunk), so the queue holds four and
+the writer stalls the chunker when fewer than three places are free. The
+buffer's free space counts from the start of the oldest chunk that a core
+has not finished reading.
+
+When a chunk's last word is written, its record (start bank and row,
+length, job, offset, final flag) enters a queue of 16 records in order.
+The dispatcher gives the oldest waiting record to the lowest-numbered idle
+core, one a cycle. A record retires from the queue once its core has read
+the chunk and all older records have retired, and its words are then free.
+
+Each bank is single-ported. In each cycle and bank the writer comes first,
+then one core by round robin. A grant drives the bank's input registers,
+the SRAM reads in the next cycle, its output is registered, and the word
+reaches the core three cycles after the grant.
+
+Digest pool
+~~~~~~~~~~~
+
+``NUM_CORES`` SHA-256 cores each hash one chunk at a time, one round a
+cycle. A core prefetches 16-byte words into a four-word input buffer, pads
+the chunk itself (0x80, zeros, 64-bit bit count) and starts the next block
+in the cycle after round 63, so a block takes 65 cycles at most and a
+chunk at most 8 cycles beyond its blocks. A chunk of 512 bytes is 9
+blocks, which gives 512 / (9 x 65 + 8) = 0.86 bytes a cycle a core, against
+the required 0.85.
+
+The update of ``a`` is the longest path: Sigma0, Maj, Sigma1, Ch and the
+precomputed ``h + K + W`` are reduced by carry-save adders to two words
+and one 32-bit adder. ``h + K + W`` and ``d + h + K + W`` are computed a
+round ahead, and a new block is loaded by gating the carry-save inputs,
+so that no select follows the adder. A core is clock gated while idle.
+
+Lookup slots
+~~~~~~~~~~~~
+
+A finished digest moves into its core's slot with the chunk's record, and
+the core takes its next chunk. The slot unit sends one lookup at a time,
+oldest slot first by round robin, when it holds a descriptor credit. It
+spends the credit, waits for the response, and sends the descriptor
+``{ref, final, hit, length, offset, job}`` in the cycle after the
+response. An engine therefore never has two responses in one cycle, and
+its response and descriptor ports need no ready.
+
+Index shard
+~~~~~~~~~~~
+
+Four 256x128 SRAMs hold one way each. A word is ``{rank[1:0], valid,
+count[21:0], tag[95:0]}`` in bits 122:0, with bits 127:123 at 0. A lookup
+reads all four ways, compares, and writes all four back in the next cycle
+with their new ranks, since the macro has no write mask. The shard holds
+``sreq_ready`` low from acceptance until the write, so a lookup to a set
+always sees the previous one, and it answers a fixed number of cycles
+after acceptance. After reset it writes every set in a 256-cycle sweep.
+The scrub of ``interface.rst`` goes through the same pipeline when no
+lookup is waiting.
+
+Ring node
+~~~~~~~~~
+
+Each engine and the top hold a node of the ring. The registers sit in the
+ring domain. Configuration reaches the core through a held copy and a
+four-phase handshake on a request level: the ring loads the held copy
+(which has no reset), raises ``req``, the core takes the copy once its
+synchronized ``req`` is high and raises ``ack``, and both return to 0 in
+turn. The core holds a ``needs_config`` flag, set by a core reset and
+cleared by a completed delivery. Its synchronized level makes the ring node
+deliver again, so a core reset that ends before, during or after a ring
+reset always ends with a delivery. While the core is in reset its ``ack``
+follows ``req``, so a handshake in flight completes. Counters cross the
+other way through a snapshot handshake that runs continuously. Its held
+register has no reset, and its ``ack`` also follows ``req`` while the core
+is in reset, so the ring only ever reads a stable snapshot.
+
+Spine
+-----
+
+The distributor registers the ingress at the west edge, tracks for each
+TID whether a job is open and which engine has it, and keeps a queue of
+four beats per engine. It unpacks beats into 64-bit words at one a cycle
+per engine. ``s_axis_tready`` is a register that is high when every queue
+has two free places, since a beat can be in the input register and one on
+the port when it falls.
+
+The streams to the engines pass through register slices with registered
+ready, two for the west engines and four for the east engines. The lookup
+hub sits at the centre, where the inner ends of the four engines meet. It
+registers each engine's request, arbitrates for each shard by round robin,
+and returns responses by ``srsp_dst``. The merge takes up to four
+descriptors a cycle in engine order into a queue of 16, returns a credit to
+an engine as its descriptor leaves, and sends to the east edge over two
+pipeline stages into a four-entry egress queue, with its own credits.
+
+Latency
+~~~~~~~
+
+.. list-table:: Digest to egress, no contention, farthest shard
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Digest into the slot
+     - 1
+   * - Lookup request register
+     - 1
+   * - Hub in, hub out
+     - 2
+   * - Shard input, SRAM read, read register
+     - 3
+   * - Compare, response register
+     - 2
+   * - Hub response, engine response register
+     - 2
+   * - Descriptor register
+     - 1
+   * - Merge queue
+     - 2
+   * - East pipeline
+     - 2
+   * - Egress register
+     - 1
+   * - Total
+     - 17
+
+The limit is 18. Assertions in the RTL check it during every testbench run.
+
+Clocking and reset
+------------------
+
+``core_clk`` and ``ring_clk`` enter at the west edge. Each engine builds its
+own tree, and the top balances its registers to the engines' insertion
+delay read from their timing views. Clock gates use the kit's ICG cell
+behind ``clock_gate``, with ``scan_en`` on the test enable, and open while
+their domain is in reset. Every register has a synchronous reset from one
+``reset_sync`` per domain and level, because no ASAP7 scan flop has an
+asynchronous reset.
+
+Scan is full. Each chain holds flops of one clock domain, at most 2,000 of
+them, and the synchronizers stay off the chains. In ``shift`` mode both
+clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Per engine
+     - Total
+   * - Gear tables
+     - ``fakeram7_256x32``, 8.36 x 42 um
+     - 8
+     - 32
+   * - Staging
+     - ``fakeram_256x128``, 16.72 x 84 um
+     - 6
+     - 24
+   * - Index ways
+     - ``fakeram_256x128``
+     - 4
+     - 16
+
+Every SRAM sits behind ``sram_256x32`` or ``sram_256x128``. The macros have
+only a typical timing view, so they are timed with a 10% derate, and their
+clock-to-output of about 218 ps becomes about 240 ps. Every SRAM output
+is therefore registered before any logic. The kit's simulation models OR a
+write into the old word, so the project has its own model of each macro
+(a write replaces the word, a read in the write cycle returns the old
+word, and the output is unknown after a cycle without ``ce_in``), which
+every simulation and the sign-off use. The design reads data only in the
+cycle after a read.
