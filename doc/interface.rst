@@ -291,8 +291,8 @@ The ring
 
 The ring has no flow control. A packet is six bytes on consecutive cycles
 with ``ring_in_valid`` high. A cycle with ``valid`` low ends any packet
-that is not complete, and that packet is dropped. Packets can follow each
-other with no gap.
+that is not complete. Its bytes pass on, but it is not served, and a write
+in it never takes effect. Packets can follow each other with no gap.
 
 .. list-table:: Packet
    :header-rows: 1

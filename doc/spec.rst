@@ -162,7 +162,10 @@ synchronized ``req`` is high and raises ``ack``, and both return to 0 in
 turn. The core holds a ``needs_config`` flag, set by a core reset and
 cleared by a completed delivery. Its synchronized level makes the ring node
 deliver again, so a core reset that ends before, during or after a ring
-reset always ends with a delivery. While the core is in reset its ``ack``
+reset always ends with a delivery. While ``needs_config`` is set, the core
+only takes a copy that the ring loaded after it saw the flag. Without that
+rule a write to ``CONTROL`` in flight at a core reset could turn the
+ingress back on after the reset. While the core is in reset its ``ack``
 follows ``req``, so a handshake in flight completes. Counters cross the
 other way through a snapshot handshake that runs continuously. Its held
 register has no reset, and its ``ack`` also follows ``req`` while the core
