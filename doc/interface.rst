@@ -185,7 +185,8 @@ a final chunk can be as short as 1 byte. The job end can fall in the same
 one beat.
 
 ``SEED`` and ``MASK`` take effect at the start of the next job that the
-engine takes. After a write of a new ``SEED``, the engine rebuilds its
+engine takes. A write that reaches the core while a job is starting can
+apply to that job or to the next, so software changes them between jobs. After a write of a new ``SEED``, the engine rebuilds its
 table in 256 cycles between jobs, and holds its stream back meanwhile.
 
 Digests and the index
