@@ -1,0 +1,3 @@
++incdir+tb
+tb/dedup_ref_pkg.sv
+tb/dedup_tb.sv
