@@ -33,7 +33,7 @@ Clocks and resets
    * - ``scan_en``, ``test_mode``
      - in
      - Held at 0 in functional operation.
-   * - ``scan_in[51:0]``, ``scan_out[51:0]``
+   * - ``scan_in[56:0]``, ``scan_out[56:0]``
      - in, out
      - Scan chains. ``scan_out`` is 0 in the RTL and is stitched after
        synthesis.
@@ -228,8 +228,8 @@ In both cases the way that was hit or written takes rank 0, and every way
 whose rank was below its old rank moves up by one.
 
 To stop counts from wrapping unseen, the shard scrubs one set after every
-4,096 allocations, when ``N[11:0]`` returns to 0. It visits set 0, 1, 2 and
-so on, and invalidates each way of that set with an age of 2^21 or more,
+4,096 allocations, when ``N[11:0]`` returns to 0, before the shard takes
+its next lookup. It visits set 0, 1, 2 and so on, and invalidates each way of that set with an age of 2^21 or more,
 leaving the ranks. The whole index is therefore visited every 2^20
 allocations, and an entry is invalid before its age can reach 2^22.
 

@@ -50,7 +50,7 @@ pipeline to the egress at the east edge.
      - 4 per engine
      - merge queue of 16
    * - Scan chains
-     - 11 core + 1 ring per engine, 3 + 1 at the top
+     - 11 core + 1 ring per engine, 8 + 1 at the top
      - at most 2,000 flops a chain
 
 Engine pipeline
@@ -142,14 +142,17 @@ Index shard
 ~~~~~~~~~~~
 
 Four 256x128 SRAMs hold one way each. A word is ``{rank[1:0], valid,
-count[21:0], tag[95:0]}`` in bits 122:0, with bits 127:123 at 0. A lookup
+count[21:0], tag[95:0]}`` in bits 120:0, with bits 127:121 at 0. A lookup
 reads all four ways, compares, and writes all four back in the next cycle
 with their new ranks, since the macro has no write mask. The shard holds
 ``sreq_ready`` low from acceptance until the write, so a lookup to a set
 always sees the previous one, and it answers a fixed number of cycles
 after acceptance. After reset it writes every set in a 256-cycle sweep.
-The scrub of ``interface.rst`` goes through the same pipeline when no
-lookup is waiting.
+The scrub of ``interface.rst`` goes through the same pipeline. It starts in
+the write-back cycle of the allocation that makes it due and goes ahead of
+any waiting lookup, with ``sreq_ready`` held low. The protocol models
+found that a scrub which waits for an idle shard can be overtaken by the
+next one under a steady stream of lookups (``protocol_models.rst``).
 
 Ring node
 ~~~~~~~~~
@@ -176,10 +179,14 @@ Spine
 
 The distributor registers the ingress at the west edge, tracks for each
 TID whether a job is open and which engine has it, and keeps a queue of
-four beats per engine. It unpacks beats into 64-bit words at one a cycle
+eight beats per engine. It unpacks beats into 64-bit words at one a cycle
 per engine. ``s_axis_tready`` is a register that is high when every queue
 has two free places, since a beat can be in the input register and one on
-the port when it falls.
+the port when it falls. Because one ``tready`` serves all four jobs, a
+full queue stops the other engines too. With four beats per engine the
+workload reached 20.6 bytes a cycle, and with eight 27.3, against the
+required 27 (scratch runs of the ``workload`` test before the first
+synthesis).
 
 The streams to the engines pass through register slices with registered
 ready, two for the west engines and four for the east engines. The lookup
@@ -198,30 +205,36 @@ Latency
 
    * - Step
      - Cycles
+     - Checked by
    * - Digest into the slot
      - 1
+     - ``lookup_slots`` assertion
    * - Lookup request register
      - 1
-   * - Hub in, hub out
+     - ``lookup_slots`` assertion
+   * - Hub input and output registers
      - 2
-   * - Shard input, SRAM read, read register
-     - 3
-   * - Compare, response register
-     - 2
-   * - Hub response, engine response register
-     - 2
-   * - Descriptor register
+     - ``hub_merge_tb``, all 16 engine pairs
+   * - Shard input, SRAM read, read register, compare and response
+     - 4
+     - ``index_shard`` assertion
+   * - Hub response register
      - 1
-   * - Merge queue
+     - ``hub_merge_tb``
+   * - Engine response register and descriptor register
      - 2
-   * - East pipeline
-     - 2
-   * - Egress register
-     - 1
+     - ``lookup_slots`` assertion
+   * - Merge queue, east pipeline and egress register
+     - 5
+     - ``hub_merge_tb``
    * - Total
-     - 17
+     - 16
+     -
 
-The limit is 18. Assertions in the RTL check it during every testbench run.
+The limit is 18. The digest's completion is not visible at the ports, so
+the total is composed from these fixed latencies, each checked where it
+arises. Every step is a fixed pipeline without a queue in front of it
+when nothing else is in flight, which is what makes the sum exact.
 
 Clocking and reset
 ------------------

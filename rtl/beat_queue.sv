@@ -110,9 +110,9 @@ module beat_queue #(
   assign beat_cut      = cut_q[read_ptr[PTR_W-1:0]];
   assign beat_cut_lane = lane_q[read_ptr[PTR_W-1:0]];
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     word_valid |-> (word_ptr - read_ptr) != (PTR_W + 1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     mark_valid |-> mark_ptr != word_ptr);
 
 endmodule

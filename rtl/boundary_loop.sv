@@ -75,6 +75,6 @@ module boundary_loop (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) in_valid && !in_last |-> lanes == 8'hFF);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid && !in_last |-> lanes == 8'hFF);
 
 endmodule

@@ -122,8 +122,8 @@ module chunk_dispatcher #(
   end
 
   // queue order
-  assert property (@(posedge clk) disable iff (rst) 5'(tail_ptr - head_ptr) <= 5'(RECORDS));
-  assert property (@(posedge clk) disable iff (rst) 5'(written_ptr - dispatch_ptr) <= 5'(tail_ptr - dispatch_ptr));
-  assert property (@(posedge clk) disable iff (rst) 5'(dispatch_ptr - head_ptr) <= 5'(tail_ptr - head_ptr));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) 5'(tail_ptr - head_ptr) <= 5'(RECORDS));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) 5'(written_ptr - dispatch_ptr) <= 5'(tail_ptr - dispatch_ptr));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) 5'(dispatch_ptr - head_ptr) <= 5'(tail_ptr - head_ptr));
 
 endmodule

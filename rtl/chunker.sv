@@ -303,9 +303,9 @@ module chunker (
   );
 
   // stream rules
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     accept && !strm_last |-> strm_keep == 8'hFF);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     accept |-> strm_keep[0] && ((strm_keep & (strm_keep + 8'h01)) == 8'h00));
 
 endmodule

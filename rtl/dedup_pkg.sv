@@ -28,7 +28,7 @@ package dedup_pkg;
   // scan chains: engine core chains, then one ring chain
   localparam int ENGINE_CORE_CHAINS = 11;
   localparam int ENGINE_CHAINS      = ENGINE_CORE_CHAINS + 1;
-  localparam int TOP_OWN_CHAINS     = 4;
+  localparam int TOP_OWN_CHAINS     = 9;
   localparam int TOP_CHAINS         = 4 * ENGINE_CHAINS + TOP_OWN_CHAINS;
 
   // ring packet

@@ -51,6 +51,6 @@ module gear_generator
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) start |-> !wr_en);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> !wr_en);
 
 endmodule

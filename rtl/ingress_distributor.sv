@@ -4,7 +4,7 @@
 // queue of four beats and an unpacker that sends one 64-bit word a cycle
 // and drops the words past the job's last byte.
 module ingress_distributor #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic             clk,
   input  logic             rst,

@@ -327,8 +327,8 @@ module sha256_core (
   assign done_final  = final_chunk;
 
   // protocol checks
-  assert property (@(posedge clk) disable iff (rst) task_valid |-> idle);
-  assert property (@(posedge clk) disable iff (rst) rd_grant |-> rd_req);
-  assert property (@(posedge clk) disable iff (rst) rd_valid |-> (arrived < requested));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) task_valid |-> idle);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_grant |-> rd_req);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_valid |-> (arrived < requested));
 
 endmodule

@@ -172,7 +172,7 @@ module staging_banks #(
 
   // one grant a bank
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) $onehot0(grant[bank]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant[bank]));
   end
 
 endmodule

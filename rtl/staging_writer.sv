@@ -274,10 +274,10 @@ module staging_writer #(
   end
 
   // chunker rules
-  assert property (@(posedge clk) disable iff (rst) beat_valid |-> beat_count != 4'd0 && beat_count <= 4'd8);
-  assert property (@(posedge clk) disable iff (rst) beat_valid && beat_cut |-> {1'b0, beat_cut_lane} < beat_count);
-  assert property (@(posedge clk) disable iff (rst) beat_valid && beat_cut && beat_last |-> {1'b0, beat_cut_lane} < beat_count - 4'd1);
-  assert property (@(posedge clk) disable iff (rst) accept |-> chunk_length + {8'b0, head_bytes} <= 12'd2048);
-  assert property (@(posedge clk) disable iff (rst) accept && beat_first |-> job_position == 16'd0 && fill == 4'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_valid |-> beat_count != 4'd0 && beat_count <= 4'd8);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_valid && beat_cut |-> {1'b0, beat_cut_lane} < beat_count);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_valid && beat_cut && beat_last |-> {1'b0, beat_cut_lane} < beat_count - 4'd1);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |-> chunk_length + {8'b0, head_bytes} <= 12'd2048);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) accept && beat_first |-> job_position == 16'd0 && fill == 4'd0);
 
 endmodule

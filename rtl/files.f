@@ -1,0 +1,3 @@
+-f rtl/engine.f
+-f rtl/top.f
+-f rtl/models.f

@@ -1,0 +1,3 @@
+tb/models/fakeram7_256x32.sv
+tb/models/fakeram_256x128.sv
+tb/models/ICGx2_ASAP7_75t_L.sv
