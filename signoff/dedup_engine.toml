@@ -1,0 +1,104 @@
+include = "signoff/dedup_engine.limits.toml"
+design = "designs/dedup_engine.json"
+
+[files]
+synth = "build/dedup_engine/synth/netlist.v"
+def = "build/dedup_engine/final/final.def"
+gds = "build/dedup_engine/final/final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dedup_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dedup_engine.shift.sdc"]
+
+# Port budgets: the top's side of every core-domain engine port gets 40% of
+# the period (271 ps), since every engine port is driven from or sampled by
+# a register inside the engine.
+[[timing.port]]
+name = "strm_*"
+modes = ["func"]
+input_ns = [0.0, 0.271]
+output_ns = [0.0, 0.271]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "lreq_*"
+modes = ["func"]
+input_ns = [0.0, 0.271]
+output_ns = [0.0, 0.271]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "lrsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.271]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "sreq_*"
+modes = ["func"]
+input_ns = [0.0, 0.271]
+output_ns = [0.0, 0.271]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "srsp_*"
+modes = ["func"]
+output_ns = [0.0, 0.271]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "desc_*"
+modes = ["func"]
+input_ns = [0.0, 0.271]
+output_ns = [0.0, 0.271]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Every other port, and every port in shift mode.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# resets and static inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["engine_id"]
+reason = "tied at the top"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
