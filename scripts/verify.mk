@@ -1,11 +1,14 @@
 # Verification targets: unit benches, the reference model, protocol models,
-# the top-level bench and the sign-off groups that CI runs.
+# the top-level bench, reset, scan and equivalence checks, and CI.
+
+include tools/checks.mk
 
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
 UNIT_BUILD := build/unit
 SIGNOFF_JOBS ?= 4
 
-.PHONY: unit model model-test bench-engine bench-top check-floorplan ci
+.PHONY: unit model model-test bench-engine bench-top check-floorplan xcheck scan-shift-engine \
+        equiv-engine equiv-top ci
 
 # unit benches: each in the two simulators, seed 1 and 2
 unit: $(addprefix $(UNIT_BUILD)/,$(addsuffix .pass,$(UNIT_BENCHES)))
@@ -42,3 +45,71 @@ bench-top:
 check-floorplan: $(ENGINE)/place.odb
 	python3 scripts/check_floorplan.py --def $(ENGINE)/place.def --targets flow/dedup_engine/targets.json \
 	  --scan-report $(ENGINE)/reports/scan_chains.json
+
+# four-state reset check of the top from an unknown start
+XCHECK_BUILD := build/xcheck
+SIM_TIMEOUT ?= 600
+
+xcheck:
+	@mkdir -p $(XCHECK_BUILD)
+	timeout $(SIM_TIMEOUT) $(call sim_run,tb/xcheck.f,xcheck_tb,1) > $(XCHECK_BUILD)/sim.log 2>&1 \
+	  || { tail -30 $(XCHECK_BUILD)/sim.log; exit 1; }
+	grep 'xcheck: pass' $(XCHECK_BUILD)/sim.log
+
+# scan shift through every chain of the placed engine's netlist
+SCAN_BUILD := build/scan_shift/dedup_engine
+ENGINE_CHAINS := 12
+
+scan-shift-engine: $(ENGINE)/place.odb
+	@mkdir -p $(SCAN_BUILD)
+	python3 scripts/scan_shift.py --netlist $(ENGINE)/place.v --report $(ENGINE)/reports/scan_chains.json \
+	  --log $(ENGINE)/place.log --chains $(ENGINE_CHAINS) --out $(SCAN_BUILD)
+	timeout $(SIM_TIMEOUT) $(call sim_netlist_run,$(SCAN_BUILD)/files.f,scan_shift_tb) > $(SCAN_BUILD)/sim.log 2>&1 \
+	  || { tail -30 $(SCAN_BUILD)/sim.log; exit 1; }
+	grep 'scan_shift: pass' $(SCAN_BUILD)/sim.log
+
+# equivalence of each level's last netlist with the RTL
+# The latest stage found is taken. A layout netlist older than the
+# synthesis netlist is left from an earlier run, so it is refused.
+ENGINE_NETLISTS := $(ENGINE)/final/final.v $(ENGINE)/route.v $(ENGINE)/cts.v $(ENGINE)/place.v
+TOP_NETLISTS := $(TOP)/final/final.v $(TOP)/route.v $(TOP)/cts.v $(TOP)/place.v
+EQUIV_ENGINE_NETLIST ?= $(firstword $(wildcard $(ENGINE_NETLISTS)) $(ENGINE)/synth/netlist.v)
+EQUIV_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_NETLISTS)) $(TOP)/synth/netlist.v)
+stitched = $(if $(filter %/synth/netlist.v,$(1)),,$(EQUIV_SCAN))
+EQUIV_ENGINE_OPTIONS = $(call stitched,$(EQUIV_ENGINE_NETLIST))
+EQUIV_TOP_OPTIONS = --blackbox dedup_engine --lib $(TOP_LIBS) $(call stitched,$(EQUIV_TOP_NETLIST))
+
+equiv-engine:
+	test -f $(EQUIV_ENGINE_NETLIST)
+	@test ! $(ENGINE)/synth/netlist.v -nt $(EQUIV_ENGINE_NETLIST) \
+	  || { echo "$(EQUIV_ENGINE_NETLIST) is older than the synthesis netlist"; exit 1; }
+	$(call equiv_run,dedup_engine,$(EQUIV_ENGINE_NETLIST),$(ENGINE)/synth/stages,build/equiv/dedup_engine,$(EQUIV_ENGINE_OPTIONS))
+
+equiv-top:
+	test -f $(EQUIV_TOP_NETLIST)
+	@test ! $(TOP)/synth/netlist.v -nt $(EQUIV_TOP_NETLIST) \
+	  || { echo "$(EQUIV_TOP_NETLIST) is older than the synthesis netlist"; exit 1; }
+	$(call equiv_run,dedup_top,$(EQUIV_TOP_NETLIST),$(TOP)/synth/stages,build/equiv/dedup_top,$(EQUIV_TOP_OPTIONS))
+
+# CI
+# The layout stages run one at a time in this order, because the top reads
+# the engine's views with no make dependency on them. The early sign-off
+# reads the placed DEF of each level in CI_LEVELS.
+CI_FLOW_TARGETS ?= place-engine cts-engine route-engine final-engine views-engine \
+                   place-top cts-top route-top final-top
+CI_LEVELS ?= engine top
+
+ci:
+	$(MAKE) unit
+	$(MAKE) model-test
+	$(MAKE) xcheck
+	$(MAKE) bench-engine bench-top
+	for target in $(CI_FLOW_TARGETS); do $(MAKE) $$target || exit 1; done
+	for level in $(CI_LEVELS); do \
+	  signoff run signoff/dedup_$$level.toml --early build/dedup_$$level/place.def \
+	    --out build/signoff/early-$$level || exit 1; \
+	done
+	$(MAKE) equiv-engine
+	$(MAKE) equiv-top
+	$(MAKE) scan-shift-engine
+	$(MAKE) check-floorplan check-floorplan-top

@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Fail on a router violation or negative slack of a flow stage that signoff/pending does not list."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+
+def pending_keys(path):
+    keys = set()
+    if not path.exists():
+        return keys
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def read_number(path, pattern):
+    if not path.exists():
+        raise ValueError(f"missing report {path}")
+    match = re.search(pattern, path.read_text())
+    if not match:
+        raise ValueError(f"no figure in {path}")
+    return float(match.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--reports", required=True, type=pathlib.Path)
+    parser.add_argument("--stage", default="route")
+    parser.add_argument("--pending", default="signoff/pending", type=pathlib.Path)
+    args = parser.parse_args()
+
+    listed = pending_keys(args.pending)
+    reports = args.reports
+    figures = {}
+    try:
+        figures["setup"] = read_number(reports / f"{args.stage}_wns.rpt", r"worst slack max (-?[\d.]+)")
+        figures["hold"] = read_number(reports / f"{args.stage}_hold.rpt", r"worst slack min (-?[\d.]+)")
+        if args.stage == "route":
+            drc = reports / "drc.rpt"
+            if not drc.exists():
+                raise ValueError(f"missing report {drc}")
+            figures["drc"] = len(re.findall(r"violation type", drc.read_text()))
+    except ValueError as error:
+        print(f"FLOW CHECK FAILED: {error}")
+        return 1
+
+    failures = []
+    for item, value in figures.items():
+        bad = value > 0 if item == "drc" else value < 0
+        key = f"flow-{args.level}-{item}"
+        if not bad:
+            print(f"pass {key}: {value:g}")
+        elif key in listed:
+            print(f"open {key}: {value:g} (listed in {args.pending})")
+        else:
+            failures.append(f"{key}: {value:g}")
+
+    for failure in failures:
+        print("FAIL " + failure)
+    if failures:
+        print("FLOW CHECK FAILED")
+        return 1
+    print("FLOW CHECK PASSED")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,2 @@
+-f rtl/files.f
+tb/xcheck_tb.sv
