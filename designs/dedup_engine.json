@@ -87,7 +87,8 @@
       "+test=ring_reset",
       "+test=both_resets",
       "+test=handshake_sweep",
-      "+test=directed"
+      "+test=directed",
+      "+test=staging"
     ]
   },
   "spec": "doc/interface.rst",

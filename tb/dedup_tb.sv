@@ -225,6 +225,7 @@ module dedup_tb;
 
   // egress monitor
   int     egress_ready_percent = 100;
+  int     egress_ready_range = 100;
   int     egress_stall_percent = 0;
   int     egress_stall_left = 0;
   bit     egress_pending = 0;
@@ -272,7 +273,7 @@ module dedup_tb;
       egress_stall_left = rng.range(200, 1500);
       m_axis_tready <= 1'b0;
     end else begin
-      m_axis_tready <= (rng != null) && rng.chance(egress_ready_percent);
+      m_axis_tready <= (rng != null) && rng.range(0, egress_ready_range - 1) < egress_ready_percent;
     end
   end
 
@@ -868,6 +869,62 @@ module dedup_tb;
     for (int i = 0; i < 24; i++) queue_job(i % 4, victims[rng.range(0, 5)]);
     wait_idle();
     check_counters();
+
+    // Short one-block jobs take every shard's count past 1024, so each low
+    // bit of a literal's count is seen to carry.
+    for (int i = 0; i < 4800; i++) begin
+      data.delete();
+      random_bytes(rng.range(24, 55), data);
+      queue_job(rng.range(0, 3), data);
+    end
+    egress_ready_percent = 90;
+    wait_idle();
+    check_counters();
+    if (sb.literals < 4400) fail($sformatf("only %0d literals since reset", sb.literals));
+  endtask
+
+  // staging kept full
+  // One stream of mostly maximum-size chunks arrives faster than the cores
+  // can hash them while the egress takes about one descriptor in 500
+  // cycles, so the engine's buffer stays full and the writer reuses each
+  // word as soon as the oldest chunk retires. A chunk freed before its core
+  // has read it shows as a wrong digest.
+  task automatic test_staging();
+    byte unsigned pool [$][$];
+    byte unsigned data [$];
+    byte unsigned chunk [$];
+    bring_up();
+    configure(rng.next(), MASK_DEFAULT);
+
+    for (int job = 0; job < 4; job++) begin
+      data.delete();
+      while (data.size() < 62000) begin
+        chunk.delete();
+        if (pool.size() > 4 && rng.chance(15)) begin
+          chunk = pool[rng.range(0, pool.size() - 1)];
+        end else begin
+          case (rng.range(0, 19))
+            0: crafted_chunk(rng.range(MIN_CHUNK, 200), chunk);
+            1: crafted_chunk(rng.range(520, 1100), chunk);
+            default: crafted_chunk(MAX_CHUNK, chunk);
+          endcase
+          pool.push_back(chunk);
+          if (pool.size() > 32) void'(pool.pop_front());
+        end
+        foreach (chunk[i]) data.push_back(chunk[i]);
+      end
+      queue_job(0, data);
+    end
+
+    egress_ready_range = 1000;
+    egress_ready_percent = 2;
+    ingress_run = 1;
+    while (sb.open_jobs() > 1) @(posedge core_clk);
+    egress_ready_range = 100;
+    egress_ready_percent = 70;
+    wait_idle();
+    check_counters();
+    $display("staging: %0d descriptors, %0d hits", sb.descriptors, sb.hits);
   endtask
 
   // ring registers
@@ -1394,6 +1451,7 @@ module dedup_tb;
       "both_resets": test_both_resets();
       "handshake_sweep": test_handshake_sweep();
       "directed": test_directed();
+      "staging": test_staging();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -9,6 +9,7 @@ class scoreboard;
   int        literals;
   int        lost_jobs;
   int        done_jobs;
+  int        open_count;
 
   function new();
     index = new();
@@ -23,6 +24,7 @@ class scoreboard;
   function void add(job_record job);
     if (jobs.exists(job.id)) fail($sformatf("bench reuses job ID %0d", job.id));
     jobs[job.id] = job;
+    open_count++;
   endfunction
 
   function void check(bit [127:0] word, longint cycle);
@@ -80,6 +82,7 @@ class scoreboard;
     if (job.seen_count == job.chunks.size()) begin
       job.state = JOB_DONE;
       done_jobs++;
+      open_count--;
     end
   endfunction
 
@@ -89,6 +92,7 @@ class scoreboard;
       if (jobs[id].state == JOB_SENDING || jobs[id].state == JOB_SENT) begin
         jobs[id].state = JOB_LOST;
         lost_jobs++;
+        open_count--;
       end
     end
     index.clear();
@@ -98,11 +102,7 @@ class scoreboard;
   endfunction
 
   function int open_jobs();
-    int count = 0;
-    foreach (jobs[id]) begin
-      if (jobs[id].state != JOB_DONE && jobs[id].state != JOB_LOST) count++;
-    end
-    return count;
+    return open_count;
   endfunction
 
   function void report_open();

@@ -1,0 +1,59 @@
+Testbench, coverage and mutants at the top
+==========================================
+
+The first sign-off run of the function group on the full RTL, at commit
+``42fbd27`` (``signoff run signoff/dedup_top.toml --only
+lock,design,bench`` and then ``--only mutants,coverage``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 14 of 14 items, 10 runs in 55 s
+   * - coverage
+     - pass, lines and branches at 90% or more
+   * - mutants
+     - pass, 7 survivors in 50 drawn, 1,248 s
+
+The workload run gives ``bench_bytes_per_cycle`` 29.308 and
+``bench_bytes_per_core_cycle`` 0.915 against 27 and 0.85.
+
+Survivors
+---------
+
+Each survivor still needs a better test. They are listed here as open
+weaknesses of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - Why no run fails
+   * - ``staging_banks.sv:99``
+     - reset value of a bank's round-robin mask
+     - the first grant after reset goes to another core, which only
+       reorders reads
+   * - ``clock_gate.sv:14``
+     - gate not forced open in reset
+     - the bench starts every register from a known value, so a closed
+       gate in reset is not seen (the random-start runs of the netlists
+       are the check meant for this)
+   * - ``sha256_core.sv:213``
+     - restart condition of the first block inverted
+     - no run starves a core long enough
+   * - ``sha256_core.sv:219``
+     - ``tail`` inverted
+     - not yet analysed
+   * - ``index_shard.sv:279``
+     - top bit of the scrub set
+     - a scrub needs 4,096 allocations at one shard
+   * - ``lookup_hub.sv:113``
+     - round-robin state of shard 3's arbiter
+     - grants still go to a requester, only the order changes
+   * - ``ring_port.sv:38``
+     - ring reset does not clear the byte count
+     - the bench keeps ``ring_in_valid`` low through a ring reset, so the
+       count is already 0
