@@ -57,3 +57,36 @@ weaknesses of the bench.
      - ring reset does not clear the byte count
      - the bench keeps ``ring_in_valid`` low through a ring reset, so the
        count is already 0
+
+Engine level
+------------
+
+The same groups at the engine, where the engine is tested in place. The
+first run at ``42fbd27`` caught 25 of 30 mutants over all modules, one
+short of the bar. The ``staging`` run and the longer ``dedup`` run were
+added for the survivors at ``chunk_dispatcher.sv:116`` (a record's done
+flag stuck) and ``index_shard.sv:286`` (allocation count bit 9), and the
+rerun at ``9aad1d7`` passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Over all modules
+     - Control logic
+   * - ``42fbd27``
+     - 25 of 30 (fail)
+     - pass
+   * - ``9aad1d7``
+     - 26 of 30 (pass)
+     - pass, 3 survivors
+
+Still surviving at the engine: ``sha256_core.sv:208`` and ``:216`` (the
+restart of a first block whose later word is late, which no run reaches
+because words are fetched 48 cycles ahead), ``chunker.sv:204`` (reset of
+the lane register, visible only from a random start), ``snapshot_link.sv:44``
+(a snapshot loaded during a core reset, which the specification does not
+forbid), ``staging_banks.sv:86`` (fairness of one bank, which changed no
+cycle count), ``ring_port.sv:38`` (valid high during a ring reset, outside
+the specification) and ``index_shard.sv:309`` (equivalent in practice: the
+slot register already holds the value).

@@ -33,14 +33,18 @@ def main():
     parser.add_argument("--reports", required=True, type=pathlib.Path)
     parser.add_argument("--stage", default="route")
     parser.add_argument("--pending", default="signoff/pending", type=pathlib.Path)
+    parser.add_argument("--setup-report", type=pathlib.Path)
+    parser.add_argument("--hold-report", type=pathlib.Path)
     args = parser.parse_args()
 
     listed = pending_keys(args.pending)
     reports = args.reports
     figures = {}
     try:
-        figures["setup"] = read_number(reports / f"{args.stage}_wns.rpt", r"worst slack max (-?[\d.]+)")
-        figures["hold"] = read_number(reports / f"{args.stage}_hold.rpt", r"worst slack min (-?[\d.]+)")
+        setup = args.setup_report or reports / f"{args.stage}_wns.rpt"
+        hold = args.hold_report or reports / f"{args.stage}_hold.rpt"
+        figures["setup"] = read_number(setup, r"worst slack max (-?[\d.]+)")
+        figures["hold"] = read_number(hold, r"worst slack min (-?[\d.]+)")
         if args.stage == "route":
             drc = reports / "drc.rpt"
             if not drc.exists():

@@ -113,3 +113,24 @@ ci:
 	$(MAKE) equiv-top
 	$(MAKE) scan-shift-engine
 	$(MAKE) check-floorplan check-floorplan-top
+	$(MAKE) check-flow
+
+# router violations and slack of each routed level, against signoff/pending
+check-flow:
+	for level in $(CI_LEVELS); do \
+	  python3 scripts/check_flow.py --level dedup_$$level --reports build/dedup_$$level/route_reports || exit 1; \
+	done
+
+# flat timing of the top with the engines' netlists and parasitics
+spef-%: build/dedup_%/final/final.odb
+	LEVEL=dedup_$* $(call pnr_run,flow/spef.tcl,build/dedup_$*/final/spef.log)
+
+flat-timing: spef-engine spef-top
+	mkdir -p build/flat
+	$(call pnr_run,flow/flat_timing.tcl,build/flat/flat.log)
+	python3 scripts/check_flow.py --level flat --reports build/flat/reports --stage flat \
+	  --setup-report build/flat/reports/setup.rpt --hold-report build/flat/reports/hold.rpt
+
+# SLVT share of every level's final netlist
+check-vt:
+	python3 scripts/check_vt.py build/dedup_engine/final/final.v build/dedup_top/final/final.v
