@@ -33,13 +33,13 @@ set_load 4 [all_outputs]
 
 # scan ports by domain
 # Each engine has eleven core chains and one ring chain, and the top's own
-# chains 48 to 50 are core and 51 ring.
+# chains 48 to 55 are core and 56 ring.
 set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
-for {set index 0} {$index < 52} {incr index} {
-  if {$index == 51 || ($index < 48 && $index % 12 == 11)} {
+for {set index 0} {$index < 57} {incr index} {
+  if {$index == 56 || ($index < 48 && $index % 12 == 11)} {
     lappend ring_scan_in [get_ports scan_in\[$index\]]
     lappend ring_scan_out [get_ports scan_out\[$index\]]
   } else {
@@ -91,10 +91,16 @@ set_false_path -setup -to [concat $core_scan_out $ring_scan_out]
 
 # resets
 # The reset ports are asynchronous and enter through the two-flop
-# synchronizers of the top and of each engine, so they get a bound of one
-# core period and no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# synchronizers of the top and of each engine, so each gets a bound of one
+# period of its own clock and no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+# With test_mode left free, the layout flow also sees the synchronizers'
+# test bypass, which joins the reset ports to the outputs in no real mode.
+if {[info exists ::free_test_inputs] && $::free_test_inputs} {
+  set_false_path -setup -from [get_ports {core_rst_n ring_rst_n}] -to [all_outputs]
+}
 
 # clock crossings
 # The domains are asynchronous. Every crossing is a synchronized level or

@@ -32,8 +32,8 @@ set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
-for {set index 0} {$index < 52} {incr index} {
-  if {$index == 51 || ($index < 48 && $index % 12 == 11)} {
+for {set index 0} {$index < 57} {incr index} {
+  if {$index == 56 || ($index < 48 && $index % 12 == 11)} {
     lappend ring_scan_in [get_ports scan_in\[$index\]]
     lappend ring_scan_out [get_ports scan_out\[$index\]]
   } else {

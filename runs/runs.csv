@@ -1,2 +1,14 @@
 stage,level,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
 synth,dedup_engine,-11,,,,,30177,89866,72ce570,first synthesis of the full RTL; estimate with wires
+place,sha256_core,17.6,0.0,26.8,,,1269,8521,00b6459,core alone at SS with ideal clocks and scan flops; LVT only; 514 port buffers included
+place,dedup_engine,11.0,0.0,8.9,,,33418,102959,42fbd27,SS with ideal clocks and scan flops; LVT only; area with SRAMs
+cts,dedup_engine,17.7,0.0,15.0,,,34219,114279,42fbd27,SS setup and FF hold; SRAM clocks on own buffers; SLVT 11.8%
+grt,dedup_engine,-6.1,-7.6,3.7,274,,34453,116483,42fbd27,global route estimate; overflow 131 of it on M6; SLVT 12.1%
+route,dedup_engine,22.4,0.0,12.9,,0,34495,116996,42fbd27,extracted wires after routed repair; boundary loop slack 128.4; SLVT 12.0%
+synth,dedup_top,2,,,,,7900,51029,42fbd27,estimate with wires; second routed engine views at SS; 14844 registers; area without engines
+place,dedup_top,-24.8,-47.9,40.1,,,9874,67622,42fbd27,SS with ideal clocks and scan flops; 34 late port nets on M6-M7; hold at SS only; area without engines
+cts,dedup_top,-59.4,-6340.3,6.7,,,10170,69162,42fbd27,SS setup and FF hold; skew bound 30 ps; 330 more port nets on M6-M7; reset sync to s_axis_tready worst
+grt,dedup_top,-75.6,,7.9,0,,,,42fbd27,global route estimate; 8 gcell edges over the 10% reserve and none over capacity
+route,dedup_top,-69.0,-3631.0,10.1,0,0,,,42fbd27,extracted wires after repair rounds; test inputs free; s_axis_tvalid to distributor input enables
+final,dedup_top,-69.0,-3593.8,10.1,0,0,10938,78063,42fbd27,extracted functional mode; 826829 fillers; GDS merged with the engine GDS
+final,dedup_top,-2.4,-6.8,5.3,0,0,10934,78302,42fbd27,same flow on the first routed engine views without the port nets after the tree (run A)

@@ -111,8 +111,9 @@ proc scan_drive_port {block port_name net} {
 
 # chains: a list of {clock_port {index ..}}; scan_in[index] feeds a chain
 # and scan_out[index] ends it. Flops are dealt to chains by x, and each
-# chain runs in serpentine bands up the block.
-proc scan_stitch {chains {max_length 2000} {band 2.7}} {
+# chain runs in serpentine bands up the block. A report file, if named,
+# gets each chain's length and the clock ports of its flops as JSON.
+proc scan_stitch {chains {max_length 2000} {band 2.7} {report_file ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set domains {}
@@ -123,6 +124,7 @@ proc scan_stitch {chains {max_length 2000} {band 2.7}} {
     dict lappend domains $root $inst
   }
   set report {}
+  set records {}
   foreach chain_spec $chains {
     lassign $chain_spec clock indexes
     if {![dict exists $domains $clock]} { error "scan: no scan flops on $clock" }
@@ -160,8 +162,20 @@ proc scan_stitch {chains {max_length 2000} {band 2.7}} {
       }
       scan_drive_port $block "scan_out\[$index\]" $net
       lappend report "$clock chain $index: [llength $ordered] flops"
+      set chain_clocks {}
+      foreach item $ordered {
+        lappend chain_clocks "\"[scan_clock_root [[[lindex $item 2] findITerm CLK] getNet]]\""
+      }
+      lappend records [format {{"name": "scan_%s", "length": %d, "clocks": [%s]}} \
+        $index [llength $ordered] [join [lsort -unique $chain_clocks] ", "]]
     }
   }
   if {[dict size $domains]} { error "scan: flops on clocks without chains: [dict keys $domains]" }
   foreach line $report { puts "scan: $line" }
+  if {$report_file ne ""} {
+    file mkdir [file dirname $report_file]
+    set handle [open $report_file w]
+    puts $handle "\[\n  [join $records ",\n  "]\n\]"
+    close $handle
+  }
 }

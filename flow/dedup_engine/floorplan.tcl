@@ -9,16 +9,18 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # outline
-# The height holds one 84 um macro row over a 40 um logic band, and gives
-# an even row count so that mirrored copies keep their rails. The width
-# follows the cell area after scan at the target utilization, plus the
-# macros. An odd number of sites and margins of 0.54 um put the die width
+# Cells after scan and the macros fill 64% of the core. The top sets the
+# aspect: two engines side by side over a 40 um spine and two more below
+# come out near 2.5:1 when each engine is 2.5 times as wide as it is high
+# plus 40 um, so the height solves 2.5 h^2 + 40 h = core area. It is then
+# rounded up to an even row count, so that mirrored copies keep their
+# rails. An odd number of sites and margins of 0.54 um put the die width
 # at 0.018 um past a multiple of the M3 pitch, so a mirrored copy keeps
 # its pins on the top's tracks.
 set utilization 0.64
-set core_height 124.2
 set margin 0.54
 set site_width 0.054
+set row_height 0.27
 
 set cell_area 0.0
 set macro_area 0.0
@@ -37,7 +39,9 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {$cell_area / $utilization + $macro_area}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set height [expr {(-40.0 + sqrt(1600.0 + 10.0 * $core_area)) / 5.0}]
+set core_height [expr {2 * $row_height * ceil($height / (2 * $row_height))}]
 set width [expr {$core_area / $core_height}]
 # Seven macro pairs and eight channels of at least 16 um set the least width.
 set least_width [expr {4 * 8.36 + 10 * 16.72 + 8 * 16.0}]
@@ -89,12 +93,18 @@ foreach name [concat $staging $index] { lappend columns [list $large_width $name
 set column_width 0.0
 foreach column $columns { set column_width [expr {$column_width + [lindex $column 0]}] }
 set pairs [expr {[llength $columns] / 2}]
-set channel [expr {($core_width - $column_width) / ($pairs + 1)}]
+set channel [expr {($core_width - $column_width - $pairs * 0.2) / ($pairs + 1)}]
 set core_top [expr {$margin + $core_height}]
 
 # Columns start on the site grid, and each macro's y is on the M4 pitch
 # (0.048 um), so that its pins lie on track; a macro top may then sit up
 # to 0.048 um below the core edge.
+# The two columns of a pair stand at least 0.1 um apart, and the stacked
+# gear macros 0.96 um apart. Closer, the router marks the gap between
+# their obstructions, and the wires to the gear macros' end pins, which
+# lie 0.048 um from the macro edge, run into the neighbour's obstruction.
+set pair_gap 0.1
+set stack_gap 0.96
 proc on_sites {x} { expr {$::margin + ceil(($x - $::margin) / 0.054 - 1e-6) * 0.054} }
 proc on_m4 {y} { expr {floor($y / 0.048 + 1e-6) * 0.048} }
 set x [expr {$margin + $channel}]
@@ -108,10 +118,14 @@ foreach column $columns {
     set height [expr {$width == $small_width ? $small_height : $large_height}]
     set y [on_m4 [expr {$top - $height}]]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-    set top $y
+    set top [expr {$y - $stack_gap}]
   }
   set x [expr {$x + $width}]
-  if {$column_index % 2} { set x [expr {$x + $channel}] }
+  if {$column_index % 2} {
+    set x [expr {$x + $channel}]
+  } else {
+    set x [expr {$x + $pair_gap}]
+  }
   incr column_index
 }
 foreach inst [$block getInsts] {

@@ -14,12 +14,15 @@ file mkdir $reports
 # global placement
 set_routing_layers -signal M2-M6 -clock M2-M6
 set_global_routing_layer_adjustment M2-M6 0.25
-global_placement -timing_driven -routability_driven -density 0.70
+# The density target stays below the usual 0.70, to keep room near the
+# SRAM inputs for the 11,000 or so hold buffers that follow the tree.
+global_placement -timing_driven -routability_driven -density 0.62
 
 # scan chains
 # Eleven core chains on scan_in[10:0] and the ring chain on scan_in[11].
 source scripts/scan_insert.tcl
-scan_stitch {{core_clk {0 1 2 3 4 5 6 7 8 9 10}} {ring_clk {11}}}
+scan_stitch {{core_clk {0 1 2 3 4 5 6 7 8 9 10}} {ring_clk {11}}} 2000 2.7 \
+  build/dedup_engine/reports/scan_chains.json
 
 # repair
 # The fan-out limit gives scan_en and the resets their buffer trees.

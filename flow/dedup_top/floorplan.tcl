@@ -1,7 +1,8 @@
 # dedup_top floorplan: four engines around the spine, rows, pins, taps and power grid
 
-set block_lefs {build/dedup_engine/views/dedup_engine.lef}
-set block_libs {build/dedup_engine/views/dedup_engine_SS.lib}
+set engine_views [expr {[info exists ::env(ENGINE_VIEWS)] ? $::env(ENGINE_VIEWS) : "build/dedup_engine/views"}]
+set block_lefs [list $engine_views/dedup_engine.lef]
+set block_libs [list $engine_views/dedup_engine_slow.lib]
 source flow/common.tcl
 set_layout_rc
 
@@ -47,17 +48,21 @@ foreach {name x y orientation} $placements {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# pins
-# Ingress, ring input, clocks, resets and test inputs on the west edge,
-# egress, ring output and scan outputs on the east edge, all within the
-# spine's height.
-set spine_low $engine_height
-set spine_high [expr {$engine_height + $spine_height}]
-set west_span [format "left:%.3f-%.3f" [expr {$spine_low + 1}] [expr {$spine_high - 1}]]
-set east_span [format "right:%.3f-%.3f" [expr {$spine_low + 1}] [expr {$spine_high - 1}]]
-set_io_pin_constraint -pin_names [get_ports {s_axis_* ring_in_* core_clk ring_clk core_rst_n ring_rst_n scan_en test_mode scan_in*}] -region $west_span
-set_io_pin_constraint -pin_names [get_ports {m_axis_* ring_out_* scan_out*}] -region $east_span
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+# Each engine's M3 pins must sit on the top's M3 tracks, in every
+# orientation, or the router reaches them off its grid.
+set m3 [[ord::get_db_tech] findLayer M3]
+lassign [[$block findTrackGrid $m3] getGridPatternX 0] track_origin track_count track_step
+set off_track 0
+foreach {name x y orientation} $placements {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    set bbox [$iterm getBBox]
+    set center [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    if {($center - $track_origin) % $track_step != 0} { incr off_track }
+  }
+}
+if {$off_track} { error "floorplan: $off_track engine pins lie off the M3 tracks" }
+puts "floorplan: every engine pin on an M3 track"
 
 # taps
 # The end and middle channels are under 14 um, so their rows go and they
@@ -68,6 +73,19 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # power grid
 source flow/dedup_top/grid.tcl
+
+# pins
+# Ingress, ring input, clocks, resets and test inputs on the west edge,
+# egress, ring output and scan outputs on the east edge, all within the
+# spine's height. Pins go in after the grid, so that they keep clear of
+# the straps and of the via stacks at the die's edges.
+set spine_low $engine_height
+set spine_high [expr {$engine_height + $spine_height}]
+set west_span [format "left:%.3f-%.3f" [expr {$spine_low + 1}] [expr {$spine_high - 1}]]
+set east_span [format "right:%.3f-%.3f" [expr {$spine_low + 1}] [expr {$spine_high - 1}]]
+set_io_pin_constraint -pin_names [get_ports {s_axis_* ring_in_* core_clk ring_clk core_rst_n ring_rst_n scan_en test_mode scan_in*}] -region $west_span
+set_io_pin_constraint -pin_names [get_ports {m_axis_* ring_out_* scan_out*}] -region $east_span
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 
 # scan flops
 source scripts/scan_insert.tcl

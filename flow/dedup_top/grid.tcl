@@ -31,7 +31,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # engines: the M7 straps of the core grid land on their M6 pins
-define_pdn_grid -name engine -voltage_domains CORE -macro -cells {dedup_engine} -halo {0 0 0 0}
+# The halo keeps the channels' M6 straps, whose ends cover the vias
+# to M7, off the engines' obstructions.
+define_pdn_grid -name engine -voltage_domains CORE -macro -cells {dedup_engine} -halo {0.5 0 0.5 0}
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

@@ -1,13 +1,16 @@
 # dedup_top placement: global placement, scan chains, repair, legal placement
 
-set block_lefs {build/dedup_engine/views/dedup_engine.lef}
-set block_libs {build/dedup_engine/views/dedup_engine_SS.lib}
+set engine_views [expr {[info exists ::env(ENGINE_VIEWS)] ? $::env(ENGINE_VIEWS) : "build/dedup_engine/views"}]
+set block_lefs [list $engine_views/dedup_engine.lef]
+set block_libs [list $engine_views/dedup_engine_slow.lib]
 source flow/common.tcl
+source tools/dedup_top_hooks.tcl
 read_db build/dedup_top/floorplan.odb
 set free_test_inputs 1
 read_sdc constraints/dedup_top.func.sdc
 set_layout_rc
-# SLVT only where LVT cannot close a path, and never for buffers.
+# SLVT only where LVT cannot close a path, and never for buffers: it is
+# barred for the placement and design repair, and freed for setup repair.
 set_dont_use $dont_use_cells
 set_dont_use *_ASAP7_75t_SL
 set reports build/dedup_top/place_reports
@@ -30,13 +33,28 @@ estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 buffer_ports
 repair_design
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 0
 report_worst_slack -max > $reports/repair_wns.rpt
+
+# long port and reset paths on M6 and M7
+source flow/dedup_top/port_layers.tcl
+if {[port_nets_up]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0
+}
+report_worst_slack -max > $reports/upper_wns.rpt
 
 # legal placement
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# scan chains as stitched
+source flow/dedup_top/scan_report.tcl
+scan_report {48 49 50 51 52 53 54 55 56} $reports/scan_chains.json
 
 # reports
 estimate_parasitics -placement
