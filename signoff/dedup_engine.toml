@@ -79,7 +79,32 @@ output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
-# Every other port, and every port in shift mode.
+# engine_id is tied at the top, so it has no budget to give.
+[[timing.port]]
+name = "engine_id*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.271]
+output_ns = [0.0, 0.271]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Scan shift at 100 MHz: the chains to the top's scan ports.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Every other port.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
