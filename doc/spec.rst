@@ -236,6 +236,52 @@ the total is composed from these fixed latencies, each checked where it
 arises. Every step is a fixed pipeline without a queue in front of it
 when nothing else is in flight, which is what makes the sum exact.
 
+Floorplan
+---------
+
+The outline of the engine follows from its first synthesis. Its standard
+cells take 15,210 um2 after scan and its 18 SRAMs 16,854 um2, so at the
+starting utilization of 64% the core needs 50,108 um2. We choose the
+height ``h`` from ``2.5 h^2 + 40 h = area``, which makes two engines side
+by side over the spine come out near 2.5:1 at the top, and round it to
+whole rows. The engine is 375.246 x 135.000 um and the top 770.688 x
+310.500 um (2.48:1), from the first full layout (``runs/engine_layout.rst``
+and ``runs/top_layout.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Engine die
+     - 375.246 x 135.000 um, SRAMs in a row along the north edge
+   * - Top die
+     - 770.688 x 310.500 um
+   * - Spine
+     - 40.5 um between the north and south engines
+   * - Channel between west and east engines
+     - 10.1 um (at most 12)
+   * - Channels at the west and east ends
+     - about 5 um
+   * - Engine orientations
+     - ``u_engine_0`` NW R0, ``u_engine_1`` SW MX, ``u_engine_2`` NE MY,
+       ``u_engine_3`` SE R180
+   * - Layers
+     - engine M1 to M6 with its grid to M6, top signals to M7, top grid on
+       M8 and M9
+
+Inside the engine (master R0, spine to the south, inner end to the east)
+the data flows from the outer end to the inner end. The stream pins and
+the gear SRAMs sit at the west end, the staging banks in the middle and
+the index ways at the east end, with the lookup, shard and descriptor
+pins below them. SRAMs stand in back-to-back pairs, so every pin edge
+faces a logic channel of 21.6 um. Every engine pin is on the south edge
+and on a track of the top in all four orientations.
+
+The IR-drop limit of 3% a rail is shared as 0.75% for the engine and 2.25%
+for the top, because their drops add. The top's supply is modelled as bump
+pads on the M9 straps, 50 um apart on each net.
+
 Clocking and reset
 ------------------
 

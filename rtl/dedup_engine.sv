@@ -113,14 +113,12 @@ module dedup_engine
   // resets
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
-    .test_mode (test_mode),
     .rst_n_in  (core_rst_n),
     .rst       (core_rst)
   );
 
   reset_sync u_ring_reset_sync (
     .clk       (ring_clk),
-    .test_mode (test_mode),
     .rst_n_in  (ring_rst_n),
     .rst       (ring_rst)
   );

@@ -43,19 +43,34 @@ module dedup_top
   localparam int EAST_STAGES = 4;
 
   logic core_rst;
+  logic ingress_rst;
+  logic egress_rst;
   logic ring_rst;
 
   // resets
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
-    .test_mode (test_mode),
     .rst_n_in  (core_rst_n),
     .rst       (core_rst)
   );
 
+  // Ports at the edges get their own synchronizers, so their reset masks
+  // do not wait for the spine's reset tree. The egress sits 700 um east of
+  // the others, and all of its registers use its own copy.
+  reset_sync u_ingress_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .rst       (ingress_rst)
+  );
+
+  reset_sync u_egress_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .rst       (egress_rst)
+  );
+
   reset_sync u_ring_reset_sync (
     .clk       (ring_clk),
-    .test_mode (test_mode),
     .rst_n_in  (ring_rst_n),
     .rst       (ring_rst)
   );
@@ -97,6 +112,7 @@ module dedup_top
   ingress_distributor u_distributor (
     .clk            (core_clk),
     .rst            (core_rst),
+    .port_rst       (ingress_rst),
     .ingress_enable (ingress_enable && top_cfg_ready),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tready  (s_axis_tready),
@@ -433,7 +449,7 @@ module dedup_top
   // egress port
   egress_port u_egress (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (egress_rst),
     .in_valid      (east_valid),
     .in_desc       (east_desc),
     .credit        (egress_credit),

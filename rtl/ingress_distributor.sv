@@ -8,6 +8,7 @@ module ingress_distributor #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             port_rst,
   input  logic             ingress_enable,
 
   // ingress port
@@ -56,14 +57,14 @@ module ingress_distributor #(
     end
   end
 
+  // The beat registers load in every cycle, so s_axis_tvalid drives only
+  // in_valid and no enable tree. They are read only when in_valid is set.
   always_ff @(posedge clk) begin
-    if (s_axis_tvalid && ready_q) begin
-      in_data <= s_axis_tdata;
-      in_keep <= s_axis_tkeep;
-      in_last <= s_axis_tlast;
-      in_tid  <= s_axis_tid;
-      in_user <= s_axis_tuser;
-    end
+    in_data <= s_axis_tdata;
+    in_keep <= s_axis_tkeep;
+    in_last <= s_axis_tlast;
+    in_tid  <= s_axis_tid;
+    in_user <= s_axis_tuser;
   end
 
   // job state per TID and engine
@@ -211,9 +212,11 @@ module ingress_distributor #(
     end
   end
 
-  // The synchronous reset clears ready_q one cycle after rst rises, so rst
-  // also masks the port to keep tready low from the first cycle of reset.
-  assign s_axis_tready = ready_q && !rst;
+  // The synchronous reset clears ready_q one cycle after rst rises, so the
+  // port is also masked from the first cycle of reset. The mask comes from
+  // a synchronizer of its own beside the port, to keep it off the long
+  // reset tree.
+  assign s_axis_tready = ready_q && !port_rst;
 
   // job counter event
   always_ff @(posedge clk) begin

@@ -1,10 +1,8 @@
 // Reset synchronizer. The raw reset is sampled into a two-flop chain, so it
-// asserts and releases two clock edges after the port changes. In test
-// mode the port drives the reset directly, so that scan can control it.
-// These flops stay off the scan chains.
+// asserts and releases two clock edges after the port changes. These flops
+// stay off the scan chains.
 module reset_sync (
   input  logic clk,
-  input  logic test_mode,
   input  logic rst_n_in,
   output logic rst
 );
@@ -17,6 +15,6 @@ module reset_sync (
     stage2_n <= stage1_n;
   end
 
-  assign rst = test_mode ? ~rst_n_in : ~stage2_n;
+  assign rst = ~stage2_n;
 
 endmodule

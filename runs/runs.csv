@@ -12,3 +12,4 @@ grt,dedup_top,-75.6,,7.9,0,,,,42fbd27,global route estimate; 8 gcell edges over 
 route,dedup_top,-69.0,-3631.0,10.1,0,0,,,42fbd27,extracted wires after repair rounds; test inputs free; s_axis_tvalid to distributor input enables
 final,dedup_top,-69.0,-3593.8,10.1,0,0,10938,78063,42fbd27,extracted functional mode; 826829 fillers; GDS merged with the engine GDS
 final,dedup_top,-2.4,-6.8,5.3,0,0,10934,78302,42fbd27,same flow on the first routed engine views without the port nets after the tree (run A)
+signoff,dedup_top,-90.5,-7499,9.9,,0,10689,,42fbd27,run C; placement grid macros routing pass; electrical fails port_buffers on m_axis_tready and s_axis_tvalid

@@ -183,12 +183,29 @@ mode at SS missed by 14.1 ps at s_axis_tvalid to
 u_distributor.in_data[148] (13 of 30,639 ends, 61.8 ps in all), against
 -11.0 ps in the flow's own final timing of that layout. Hold and the
 shift mode passed at every corner. The clock checks of that run did not
-end within 25 minutes and were stopped. A run on run C is recorded in
-``runs/runs.csv`` if it ended.
+end within 25 minutes and were stopped.
 
-Not checked here: IR drop (the configuration names no bump positions
-yet), DRC and LVS of the GDS, and a flat timing run across the engine
-boundary.
+The placement, grid, macros, routing, electrical and slack checks then
+ran on run C, in 22 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement, grid, macros, routing
+     - passed (no router violations, 783,730 um of signal wire)
+   * - electrical
+     - failed port_buffers: m_axis_tready and s_axis_tvalid meet logic with no buffer, since repair took the port buffers out
+   * - slack
+     - setup func SS -90.5 ps at s_axis_tvalid to u_distributor.in_data[205], 299 of 30,639 ends, 7.5 ns in all; hold +9.9 ps
+
+Sign-off reads 21 ps more setup miss than the flow's own final timing.
+
+Not checked here: the clock checks, IR drop (the configuration names no
+bump positions yet, ``flow/dedup_top/bumps.py`` prints 96 a net from the
+final DEF), DRC and LVS of the GDS, and a flat timing run across the
+engine boundary.
 
 Pictures: ``runs/dedup_top_placed.png`` (rows of the spine, grid from M2
 up hidden) and ``runs/dedup_top_routed.png`` (wires up to M6).

@@ -127,3 +127,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# ring and core domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_config_link.ack", "u_ring_node.u_config_link.needs_config", "u_ring_node.u_config_link.req", "u_ring_node.u_snapshot_link.ack", "u_ring_node.u_snapshot_link.req"]
+reason = "four-phase handshake levels and the needs_config flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_config_link.held_value", "u_ring_node.u_config_link.held_answer"]
+to = ["u_ring_node.u_config_link.core_value", "u_ring_node.u_config_link.needs_config"]
+reason = "held configuration copy, stable while req is high, taken by the core under its synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_snapshot_link.held_value"]
+to = ["u_ring_node.u_snapshot_link.ring_value"]
+reason = "held counter snapshot, stable while ack is high, taken by the ring under its synchronized ack"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode", "lrsp_slot[3]"]
+reason = "test_mode belongs to the partition's test interface and selects nothing here, since scan shift needs no reset; a slot number needs three bits with eight cores, and the port keeps four"
