@@ -39,3 +39,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Bump pads on the M9 straps, 50 um apart on each net, written by
+# python3 flow/dedup_top/bumps.py build/dedup_top/final/final.def
+[power]
+sources.VDD = [["M9", 5.200, 25.000], ["M9", 5.200, 75.000], ["M9", 5.200, 125.000], ["M9", 5.200, 175.000], ["M9", 5.200, 225.000], ["M9", 5.200, 275.000], ["M9", 55.200, 25.000], ["M9", 55.200, 75.000], ["M9", 55.200, 125.000], ["M9", 55.200, 175.000], ["M9", 55.200, 225.000], ["M9", 55.200, 275.000], ["M9", 105.200, 25.000], ["M9", 105.200, 75.000], ["M9", 105.200, 125.000], ["M9", 105.200, 175.000], ["M9", 105.200, 225.000], ["M9", 105.200, 275.000], ["M9", 155.200, 25.000], ["M9", 155.200, 75.000], ["M9", 155.200, 125.000], ["M9", 155.200, 175.000], ["M9", 155.200, 225.000], ["M9", 155.200, 275.000], ["M9", 205.200, 25.000], ["M9", 205.200, 75.000], ["M9", 205.200, 125.000], ["M9", 205.200, 175.000], ["M9", 205.200, 225.000], ["M9", 205.200, 275.000], ["M9", 255.200, 25.000], ["M9", 255.200, 75.000], ["M9", 255.200, 125.000], ["M9", 255.200, 175.000], ["M9", 255.200, 225.000], ["M9", 255.200, 275.000], ["M9", 305.200, 25.000], ["M9", 305.200, 75.000], ["M9", 305.200, 125.000], ["M9", 305.200, 175.000], ["M9", 305.200, 225.000], ["M9", 305.200, 275.000], ["M9", 355.200, 25.000], ["M9", 355.200, 75.000], ["M9", 355.200, 125.000], ["M9", 355.200, 175.000], ["M9", 355.200, 225.000], ["M9", 355.200, 275.000], ["M9", 405.200, 25.000], ["M9", 405.200, 75.000], ["M9", 405.200, 125.000], ["M9", 405.200, 175.000], ["M9", 405.200, 225.000], ["M9", 405.200, 275.000], ["M9", 455.200, 25.000], ["M9", 455.200, 75.000], ["M9", 455.200, 125.000], ["M9", 455.200, 175.000], ["M9", 455.200, 225.000], ["M9", 455.200, 275.000], ["M9", 505.200, 25.000], ["M9", 505.200, 75.000], ["M9", 505.200, 125.000], ["M9", 505.200, 175.000], ["M9", 505.200, 225.000], ["M9", 505.200, 275.000], ["M9", 555.200, 25.000], ["M9", 555.200, 75.000], ["M9", 555.200, 125.000], ["M9", 555.200, 175.000], ["M9", 555.200, 225.000], ["M9", 555.200, 275.000], ["M9", 605.200, 25.000], ["M9", 605.200, 75.000], ["M9", 605.200, 125.000], ["M9", 605.200, 175.000], ["M9", 605.200, 225.000], ["M9", 605.200, 275.000], ["M9", 655.200, 25.000], ["M9", 655.200, 75.000], ["M9", 655.200, 125.000], ["M9", 655.200, 175.000], ["M9", 655.200, 225.000], ["M9", 655.200, 275.000], ["M9", 705.200, 25.000], ["M9", 705.200, 75.000], ["M9", 705.200, 125.000], ["M9", 705.200, 175.000], ["M9", 705.200, 225.000], ["M9", 705.200, 275.000], ["M9", 755.200, 25.000], ["M9", 755.200, 75.000], ["M9", 755.200, 125.000], ["M9", 755.200, 175.000], ["M9", 755.200, 225.000], ["M9", 755.200, 275.000]]
+sources.VSS = [["M9", 2.000, 25.000], ["M9", 2.000, 75.000], ["M9", 2.000, 125.000], ["M9", 2.000, 175.000], ["M9", 2.000, 225.000], ["M9", 2.000, 275.000], ["M9", 52.000, 25.000], ["M9", 52.000, 75.000], ["M9", 52.000, 125.000], ["M9", 52.000, 175.000], ["M9", 52.000, 225.000], ["M9", 52.000, 275.000], ["M9", 102.000, 25.000], ["M9", 102.000, 75.000], ["M9", 102.000, 125.000], ["M9", 102.000, 175.000], ["M9", 102.000, 225.000], ["M9", 102.000, 275.000], ["M9", 152.000, 25.000], ["M9", 152.000, 75.000], ["M9", 152.000, 125.000], ["M9", 152.000, 175.000], ["M9", 152.000, 225.000], ["M9", 152.000, 275.000], ["M9", 202.000, 25.000], ["M9", 202.000, 75.000], ["M9", 202.000, 125.000], ["M9", 202.000, 175.000], ["M9", 202.000, 225.000], ["M9", 202.000, 275.000], ["M9", 252.000, 25.000], ["M9", 252.000, 75.000], ["M9", 252.000, 125.000], ["M9", 252.000, 175.000], ["M9", 252.000, 225.000], ["M9", 252.000, 275.000], ["M9", 302.000, 25.000], ["M9", 302.000, 75.000], ["M9", 302.000, 125.000], ["M9", 302.000, 175.000], ["M9", 302.000, 225.000], ["M9", 302.000, 275.000], ["M9", 352.000, 25.000], ["M9", 352.000, 75.000], ["M9", 352.000, 125.000], ["M9", 352.000, 175.000], ["M9", 352.000, 225.000], ["M9", 352.000, 275.000], ["M9", 402.000, 25.000], ["M9", 402.000, 75.000], ["M9", 402.000, 125.000], ["M9", 402.000, 175.000], ["M9", 402.000, 225.000], ["M9", 402.000, 275.000], ["M9", 452.000, 25.000], ["M9", 452.000, 75.000], ["M9", 452.000, 125.000], ["M9", 452.000, 175.000], ["M9", 452.000, 225.000], ["M9", 452.000, 275.000], ["M9", 502.000, 25.000], ["M9", 502.000, 75.000], ["M9", 502.000, 125.000], ["M9", 502.000, 175.000], ["M9", 502.000, 225.000], ["M9", 502.000, 275.000], ["M9", 552.000, 25.000], ["M9", 552.000, 75.000], ["M9", 552.000, 125.000], ["M9", 552.000, 175.000], ["M9", 552.000, 225.000], ["M9", 552.000, 275.000], ["M9", 602.000, 25.000], ["M9", 602.000, 75.000], ["M9", 602.000, 125.000], ["M9", 602.000, 175.000], ["M9", 602.000, 225.000], ["M9", 602.000, 275.000], ["M9", 652.000, 25.000], ["M9", 652.000, 75.000], ["M9", 652.000, 125.000], ["M9", 652.000, 175.000], ["M9", 652.000, 225.000], ["M9", 652.000, 275.000], ["M9", 702.000, 25.000], ["M9", 702.000, 75.000], ["M9", 702.000, 125.000], ["M9", 702.000, 175.000], ["M9", 702.000, 225.000], ["M9", 702.000, 275.000], ["M9", 752.000, 25.000], ["M9", 752.000, 75.000], ["M9", 752.000, 125.000], ["M9", 752.000, 175.000], ["M9", 752.000, 225.000], ["M9", 752.000, 275.000]]
+
+# ring and core domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_config_link.ack", "u_ring_node.u_config_link.needs_config", "u_ring_node.u_config_link.req", "u_ring_node.u_snapshot_link.ack", "u_ring_node.u_snapshot_link.req"]
+reason = "four-phase handshake levels and the needs_config flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_config_link.held_value", "u_ring_node.u_config_link.held_answer"]
+to = ["u_ring_node.u_config_link.core_value", "u_ring_node.u_config_link.needs_config"]
+reason = "held configuration copy, stable while req is high, taken by the core under its synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_snapshot_link.held_value"]
+to = ["u_ring_node.u_snapshot_link.ring_value"]
+reason = "held counter snapshot, stable while ack is high, taken by the ring under its synchronized ack"
