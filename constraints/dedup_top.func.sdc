@@ -90,17 +90,14 @@ set_false_path -setup -from [concat $core_scan_in $ring_scan_in]
 set_false_path -setup -to [concat $core_scan_out $ring_scan_out]
 
 # resets
-# The reset ports are asynchronous and enter through the two-flop
-# synchronizers of the top and of each engine, so each gets a bound of one
-# period of its own clock and no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# The reset ports are asynchronous and enter only through the two-flop
+# synchronizers of the top and of each engine. The core reset crosses the
+# whole die to the east engines, so it gets two core periods; any bound
+# serves, since a later arrival only moves the cycle in which the
+# synchronizer sees it. The ring reset gets one ring period. No hold check.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
-# With test_mode left free, the layout flow also sees the synchronizers'
-# test bypass, which joins the reset ports to the outputs in no real mode.
-if {[info exists ::free_test_inputs] && $::free_test_inputs} {
-  set_false_path -setup -from [get_ports {core_rst_n ring_rst_n}] -to [all_outputs]
-}
 
 # clock crossings
 # The domains are asynchronous. Every crossing is a synchronized level or

@@ -9,7 +9,8 @@ to place it, feed it and time it.
 Hand-off views
 --------------
 
-``make handoff`` writes the views under ``build/handoff/``.
+``make handoff`` writes the views under ``build/handoff/``. The top's own
+abstract and timing views are not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -20,14 +21,14 @@ Hand-off views
      - ``dedup_top.gds``
    * - Engine GDS
      - ``dedup_engine.gds``
-   * - Top and engine abstracts
-     - ``dedup_top.lef``, ``dedup_engine.lef``
-   * - Timing views, slow, typical and fast
-     - ``dedup_top_{slow,typical,fast}.lib``, the same for the engine
+   * - Engine abstract
+     - ``dedup_engine.lef``
+   * - Engine timing views, slow, typical and fast
+     - ``dedup_engine_{slow,typical,fast}.lib``
    * - Netlists after routing
      - ``dedup_top.v``, ``dedup_engine.v``
-   * - Parasitics
-     - ``dedup_top_{slow,fast}.spef``, ``dedup_engine_{slow,fast}.spef``
+   * - Parasitics (one set of extraction rules serves every corner)
+     - ``dedup_top.spef``, ``dedup_engine.spef``
    * - Constraints
      - ``dedup_top.func.sdc``, ``dedup_top.shift.sdc`` and the engine's
    * - Engine port budgets

@@ -134,3 +134,33 @@ flat-timing: spef-engine spef-top
 # SLVT share of every level's final netlist
 check-vt:
 	python3 scripts/check_vt.py build/dedup_engine/final/final.v build/dedup_top/final/final.v
+
+# whole sign-off of every level from a clean build, then the project's own checks
+.PHONY: signoff handoff
+signoff:
+	$(MAKE) final-engine views-engine final-top
+	status=0; \
+	signoff run signoff/dedup_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/dedup_engine || status=1; \
+	signoff run signoff/dedup_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/dedup_top || status=1; \
+	for check in xcheck scan-shift-engine flat-timing check-vt check-floorplan check-floorplan-top check-flow; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# hand-off views of both levels
+HANDOFF := build/handoff
+handoff: final-engine views-engine final-top spef-engine spef-top
+	mkdir -p $(HANDOFF)
+	cp build/dedup_top/final/final.gds $(HANDOFF)/dedup_top.gds
+	cp build/dedup_engine/final/final.gds $(HANDOFF)/dedup_engine.gds
+	cp build/dedup_engine/views/dedup_engine.lef $(HANDOFF)/dedup_engine.lef
+	for corner in slow typical fast; do \
+	  cp build/dedup_engine/views/dedup_engine_$$corner.lib $(HANDOFF)/dedup_engine_$$corner.lib || exit 1; \
+	done
+	cp build/dedup_top/final/final.v $(HANDOFF)/dedup_top.v
+	cp build/dedup_engine/final/final.v $(HANDOFF)/dedup_engine.v
+	cp build/dedup_top/final/final.spef $(HANDOFF)/dedup_top.spef
+	cp build/dedup_engine/final/final.spef $(HANDOFF)/dedup_engine.spef
+	cp constraints/dedup_top.func.sdc constraints/dedup_top.shift.sdc $(HANDOFF)/
+	cp constraints/dedup_engine.func.sdc constraints/dedup_engine.shift.sdc $(HANDOFF)/
+	cp doc/engine_budgets.rst $(HANDOFF)/
