@@ -13,3 +13,10 @@ route,dedup_top,-69.0,-3631.0,10.1,0,0,,,42fbd27,extracted wires after repair ro
 final,dedup_top,-69.0,-3593.8,10.1,0,0,10938,78063,42fbd27,extracted functional mode; 826829 fillers; GDS merged with the engine GDS
 final,dedup_top,-2.4,-6.8,5.3,0,0,10934,78302,42fbd27,same flow on the first routed engine views without the port nets after the tree (run A)
 signoff,dedup_top,-90.5,-7499,9.9,,0,10689,,42fbd27,run C; placement grid macros routing pass; electrical fails port_buffers on m_axis_tready and s_axis_tvalid
+synth,dedup_engine,-13,,,,,30158,89209,863aff6,clean checkout rebuild; estimate with wires
+route,dedup_engine,9.1,0.0,9.1,,0,34345,114113,863aff6,clean checkout rebuild; extracted; boundary loop slack 137.9; SLVT 13.3%
+place,dedup_top,34.4,0.0,,,,,,863aff6,clean checkout; port reset synchronizers and unconditional ingress registers
+cts,dedup_top,0.0,0.0,6.0,,,,,863aff6,clean checkout
+final,dedup_top,5.0,0.0,10.0,0,0,,,863aff6,clean checkout; extracted functional mode
+final,dedup_top,0.5,0.0,10.0,0,0,213528,,97ead8d,core reset bound of two periods; die area with engines
+flat,dedup_top,-68.9,-681.5,-95.5,,,,,97ead8d,four engine netlists with their parasitics; setup SS hold FF

@@ -118,7 +118,9 @@ ci:
 # router violations and slack of each routed level, against signoff/pending
 check-flow:
 	for level in $(CI_LEVELS); do \
-	  python3 scripts/check_flow.py --level dedup_$$level --reports build/dedup_$$level/route_reports || exit 1; \
+	  python3 scripts/check_flow.py --level dedup_$$level --reports build/dedup_$$level/final/reports \
+	    --setup-report build/dedup_$$level/final/reports/wns.rpt \
+	    --hold-report build/dedup_$$level/final/reports/hold.rpt || exit 1; \
 	done
 
 # flat timing of the top with the engines' netlists and parasitics
