@@ -84,9 +84,14 @@ record was written:
            fail input_delay/func: engine_id[0], engine_id[1]: [0, 0] ns
            against the mean clock arrival at SS (max above 0)
 
+Later in the same run routing (6 of 6) and IR (2 of 2, 0.37% worst drop
+on VDD against the engine's 0.75%) passed, and gate-level simulation
+failed all 22 items: from a random or all-ones start an RTL assertion of
+the merge queue (``descriptor_merge.sv:125``) fires on the merge's random
+state in the cycles before the reset synchronizer asserts. The assertions
+need a guard until a reset has been seen.
+
 The first whole run, on the layout of the older RTL, failed structure (an
 unread ``lrsp_slot[3]``) and crossings: the raw ring reset reached ring
 registers through the test bypass of the reset synchronizer. The bypass
-was taken out and the unread inputs listed (``863aff6``). Routing, IR,
-DRC, gate-level simulation and mutants had not reported when this record
-was written. The top's whole run has not been made on the final layout.
+was taken out and the unread inputs listed (``863aff6``). DRC and mutants had not reported when this record was written. The top's whole run has not been made on the final layout.
