@@ -106,6 +106,9 @@ def main():
                 failures.append(f"macro {name} is not placed")
                 continue
             allowed = rule["orient"].get(name, rule["orient"].get("*"))
+            if allowed is None:
+                failures.append(f"macro {name} has no orientation rule")
+                continue
             if isinstance(allowed, str):
                 allowed = [allowed]
             if orient not in allowed:

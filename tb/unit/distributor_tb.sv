@@ -36,6 +36,7 @@ module distributor_tb;
   ingress_distributor u_dut (
     .clk            (clk),
     .rst            (rst),
+    .port_rst       (rst),
     .ingress_enable (ingress_enable),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tready  (s_axis_tready),
