@@ -6,6 +6,15 @@ synth = "build/dedup_top/synth/netlist.v"
 def = "build/dedup_top/final/final.def"
 gds = "build/dedup_top/final/final.gds"
 
+# Scan shift at 100 MHz: every port, from the tester.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
