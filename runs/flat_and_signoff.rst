@@ -94,4 +94,4 @@ need a guard until a reset has been seen.
 The first whole run, on the layout of the older RTL, failed structure (an
 unread ``lrsp_slot[3]``) and crossings: the raw ring reset reached ring
 registers through the test bypass of the reset synchronizer. The bypass
-was taken out and the unread inputs listed (``863aff6``). DRC then passed (3 of 3); mutants had not reported when this record was written. The top's whole run has not been made on the final layout.
+was taken out and the unread inputs listed (``863aff6``). DRC (3 of 3), mutants and goals then passed. The verdict was SIGNOFF FAIL with 26 checks passed and gatesim, sdc and record failed (``runs/signoff_dedup_engine.txt``). The top's whole run has not been made on the final layout.
