@@ -21,6 +21,16 @@ module descriptor_merge
   input  logic                   egress_credit
 );
 
+  // Checks run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary. Simulation only; synthesis sees a
+  // constant and no register.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+`else
+  wire reset_seen = 1'b1;
+`endif
+
   localparam int ENGINES  = 4;
   localparam int PTR_W    = $clog2(DEPTH);
   localparam int FILL_W   = $clog2(DEPTH + 1);
@@ -120,11 +130,11 @@ module descriptor_merge
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
                    32'(fill) + 32'(arrivals) - 32'(pop) <= DEPTH)
     else $error("descriptor merge queue overflow");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
                    32'(credits) + 32'(credit_back) - 32'(pop) <= EGRESS_CREDITS)
     else $error("egress credit returned over the limit");
 

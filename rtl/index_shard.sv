@@ -25,6 +25,16 @@ module index_shard #(
   output logic [23:0] srsp_ref
 );
 
+  // Checks run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary. Simulation only; synthesis sees a
+  // constant and no register.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+`else
+  wire reset_seen = 1'b1;
+`endif
+
   localparam int WAYS    = 4;
   localparam int TAG_W   = 96;
   localparam int FIELD_W = 22;
@@ -317,7 +327,7 @@ module index_shard #(
 
   // checks
   property ranks_written_unique;
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       sram_we |-> (sram_wdata[0][RANK_LSB +: 2] ^ sram_wdata[1][RANK_LSB +: 2]
                    ^ sram_wdata[2][RANK_LSB +: 2] ^ sram_wdata[3][RANK_LSB +: 2]) == 2'd0
                   && sram_wdata[0][RANK_LSB +: 2] != sram_wdata[1][RANK_LSB +: 2]
@@ -331,19 +341,19 @@ module index_shard #(
   assert property (ranks_written_unique)
     else $error("index_shard: ranks written are not a permutation");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(scrub_due && scrub_pending))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(scrub_due && scrub_pending))
     else $error("index_shard: scrub due while one is pending");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !pipeline_free |-> !ready)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !pipeline_free |-> !ready)
     else $error("index_shard: ready with a lookup in the pipeline");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) srsp_valid == $past(accept, LATENCY))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) srsp_valid == $past(accept, LATENCY))
     else $error("index_shard: response not at the fixed latency");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(accept && sweeping))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(accept && sweeping))
     else $error("index_shard: request taken during the reset sweep");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) stage_valid[2] |-> $past(sram_ce && !sram_we))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) stage_valid[2] |-> $past(sram_ce && !sram_we))
     else $error("index_shard: read register loaded without a read");
 
 endmodule

@@ -31,6 +31,16 @@ module ingress_distributor #(
   output logic             count_job
 );
 
+  // Checks run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary. Simulation only; synthesis sees a
+  // constant and no register.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+`else
+  wire reset_seen = 1'b1;
+`endif
+
   localparam int ENGINES = 4;
   localparam int PTR_W   = $clog2(QUEUE_DEPTH);
   localparam int FILL_W  = $clog2(QUEUE_DEPTH + 1);
@@ -187,7 +197,7 @@ module ingress_distributor #(
     assign strm_keep[e]  = beat_end ? queue_tail_keep[read_ptr] : 8'hFF;
     assign strm_job[e]   = queue_job[read_ptr];
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
                      !(push && !pop && queue_count == FILL_W'(QUEUE_DEPTH)))
       else $error("engine %0d beat queue overflow", e);
   end

@@ -34,6 +34,16 @@ module lookup_hub (
   input  logic [3:0][23:0] srsp_ref
 );
 
+  // Checks run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary. Simulation only; synthesis sees a
+  // constant and no register.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+`else
+  wire reset_seen = 1'b1;
+`endif
+
   localparam int ENGINES = 4;
 
   // input registers
@@ -179,7 +189,7 @@ module lookup_hub (
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(route[d]))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0(route[d]))
       else $error("two lookup responses to engine %0d in one cycle", d);
   end
 

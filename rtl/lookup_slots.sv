@@ -36,6 +36,16 @@ module lookup_slots
   input  logic                        desc_credit
 );
 
+  // Checks run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary. Simulation only; synthesis sees a
+  // constant and no register.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+`else
+  wire reset_seen = 1'b1;
+`endif
+
   localparam int KEY_W  = 2 + SET_W + TAG_W;
   localparam int INDEX_W = $clog2(NUM_CORES);
   localparam int META_W = 1 + LEN_W + OFFSET_W + JOB_W;
@@ -178,16 +188,16 @@ module lookup_slots
   end
 
   // protocol checks
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) lrsp_valid |-> in_flight && !lreq_valid && lrsp_slot == 4'(current))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) lrsp_valid |-> in_flight && !lreq_valid && lrsp_slot == 4'(current))
     else $error("lookup response without a lookup in flight for its slot");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue && (in_flight || response_valid)))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(issue && (in_flight || response_valid)))
     else $error("second lookup issued with one in flight");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= 3'(DESC_CREDITS))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) credits <= 3'(DESC_CREDITS))
     else $error("descriptor credits above their limit");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(credits == 3'(DESC_CREDITS) && desc_credit))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(credits == 3'(DESC_CREDITS) && desc_credit))
     else $error("descriptor credit returned with every credit held");
 
   logic unused_scan_en;

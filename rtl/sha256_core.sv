@@ -35,6 +35,16 @@ module sha256_core (
   output logic         done_final
 );
 
+  // Checks run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary. Simulation only; synthesis sees a
+  // constant and no register.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+`else
+  wire reset_seen = 1'b1;
+`endif
+
   logic gclk;
   logic busy;
   logic accept;
@@ -327,8 +337,8 @@ module sha256_core (
   assign done_final  = final_chunk;
 
   // protocol checks
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) task_valid |-> idle);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_grant |-> rd_req);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_valid |-> (arrived < requested));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) task_valid |-> idle);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) rd_grant |-> rd_req);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) rd_valid |-> (arrived < requested));
 
 endmodule
