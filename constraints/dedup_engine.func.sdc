@@ -49,11 +49,12 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 271 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# engine_id is tied at the top and has no budget. It also reaches the
-# ring node, under the crossing bound below, which takes the tree's mean
-# arrival in with the port's delay, so that delay is left at zero.
+# engine_id is tied at the top, so the port's budget is never used there.
+# It also reaches the ring node, under the crossing bound below, which
+# takes the tree's mean arrival in with the port's delay, so the budget is
+# kept small.
 set static_inputs [get_ports engine_id*]
-set_input_delay {*}$core_outside -max 0 $static_inputs
+set_input_delay {*}$core_outside -max 100 $static_inputs
 set_input_delay {*}$core_outside -min 0 $static_inputs
 
 set ring_outside [at_mean_arrival ring_clk]

@@ -54,7 +54,7 @@ configuration.
      - 0
    * - ``engine_id``
      - in, tied at the top
-     - 0
+     - 100 ps
      - 0
 
 Flat timing of the top with the engines' netlists and parasitics

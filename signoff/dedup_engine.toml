@@ -79,11 +79,12 @@ output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
-# engine_id is tied at the top, so it has no budget to give.
+# engine_id is tied at the top, so its budget is never used there; it is
+# kept small for the ring node's crossing bound.
 [[timing.port]]
 name = "engine_id*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
