@@ -50,8 +50,16 @@ for {set index 0} {$index < 57} {incr index} {
 
 # port budgets
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set ring_outside [at_mean_arrival ring_clk]
+# Flat timing of both levels (flow/flat_timing.tcl) names the register that
+# the top alone takes, since there the engines' registers would move the
+# mean.
+if {[info exists ::port_reference_pins]} {
+  set core_outside [list -clock core_clk -reference_pin [get_pins [dict get $::port_reference_pins core_clk]]]
+  set ring_outside [list -clock ring_clk -reference_pin [get_pins [dict get $::port_reference_pins ring_clk]]]
+} else {
+  set core_outside [at_mean_arrival core_clk]
+  set ring_outside [at_mean_arrival ring_clk]
+}
 
 # ingress: the job DMA next door
 set ingress_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tid* s_axis_tuser*}]

@@ -1,34 +1,80 @@
 # Flat timing of dedup_top with the four engines as netlists, each level
-# with its own extracted parasitics: setup at SS and hold at FF, func mode
+# with its own extracted parasitics, func mode, at one corner a session
+# (FLAT_CORNER): setup at SS and hold at FF. With several corners loaded in
+# one session, clock latencies mix corners.
 
-set corners {SS FF}
+set corner $::env(FLAT_CORNER)
 source flow/common.tcl
 
 # netlists: the engine is read as a module, not as its abstract
 read_verilog build/dedup_engine/final/final.v
 read_verilog build/dedup_top/final/final.v
-link_design dedup_top
+link_design -hier dedup_top
+
+file mkdir build/flat/reports
 
 # parasitics of each level, the engines under their instance paths
-foreach corner $corners {
-  read_spef -corner $corner build/dedup_top/final/final.spef
-  foreach engine [get_cells -filter "ref_name == dedup_engine" *] {
-    read_spef -corner $corner -path [get_full_name $engine] build/dedup_engine/final/final.spef
+read_spef build/dedup_top/final/final.spef
+set engines {u_engine_0 u_engine_1 u_engine_2 u_engine_3}
+foreach engine $engines {
+  read_spef -path $engine build/dedup_engine/final/final.spef
+}
+report_parasitic_annotation -report_unannotated > build/flat/reports/annotation_$corner.rpt
+
+# Drivers without parasitics may only be outputs that drive nothing.
+set loaded {}
+set handle [open build/flat/reports/annotation_$corner.rpt]
+foreach line [split [read $handle] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "Found *" $line]} continue
+  set pin [get_pins -quiet $line]
+  if {$pin eq ""} { error "flat_timing: unparsed annotation line '$line'" }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend loaded $line
   }
 }
+close $handle
+if {[llength $loaded]} {
+  error "flat_timing: [llength $loaded] loaded nets without parasitics, such as [lrange $loaded 0 4]"
+}
 
+# The ports count from the register that the top alone takes
+# (flow/port_reference.tcl), not from a mean that the engines' registers
+# would move.
+source build/flat/reference_$corner.tcl
 set ::clock_tree_built 1
 read_sdc constraints/dedup_top.func.sdc
 set_propagated_clock [all_clocks]
 
 set reports build/flat/reports
-file mkdir $reports
-report_worst_slack -max -digits 1 > $reports/setup.rpt
-report_worst_slack -min -digits 1 > $reports/hold.rpt
-report_tns -digits 1 > $reports/tns.rpt
-report_checks -path_delay max -scenes SS -group_path_count 10 -digits 1 > $reports/setup_paths_SS.rpt
-report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $reports/hold_paths_FF.rpt
+set side [dict get {SS max FF min} $corner]
+set name [dict get {SS setup FF hold} $corner]
+report_worst_slack -$side -digits 1 > $reports/$name.rpt
+report_tns -digits 1 > $reports/tns_$corner.rpt
+report_checks -path_delay $side -group_path_count 10 -digits 1 > $reports/${name}_paths_$corner.rpt
+report_checks -path_delay $side -format full_clock_expanded -group_path_count 3 -digits 1 > $reports/${name}_clock_$corner.rpt
 
 # paths that cross an engine's boundary, each way
-report_checks -path_delay max -scenes SS -through [get_pins u_engine_*/*] -group_path_count 10 -digits 1 > $reports/boundary_setup_SS.rpt
-report_checks -path_delay min -scenes FF -through [get_pins u_engine_*/*] -group_path_count 10 -digits 1 > $reports/boundary_hold_FF.rpt
+# The clock pins are left out, since every path's clock passes them.
+set engine_outputs {}
+set engine_inputs {}
+foreach engine $engines {
+  foreach pin [get_pins $engine/*] {
+    if {[regexp {/(core|ring)_clk$} [get_full_name $pin]]} continue
+    if {[get_property $pin direction] eq "output"} {
+      lappend engine_outputs $pin
+    } else {
+      lappend engine_inputs $pin
+    }
+  }
+}
+if {![llength $engine_outputs] || ![llength $engine_inputs]} {
+  error "flat_timing: no boundary pins found"
+}
+foreach {way pins} [list from_engines $engine_outputs to_engines $engine_inputs] {
+  report_checks -path_delay $side -through $pins -group_path_count 10 -digits 1 \
+    > $reports/boundary_${name}_${way}_$corner.rpt
+  report_checks -path_delay $side -through $pins -format full_clock_expanded \
+    -group_path_count 2 -digits 1 > $reports/boundary_${name}_${way}_clock_$corner.rpt
+}

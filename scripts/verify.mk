@@ -128,8 +128,12 @@ spef-%: build/dedup_%/final/final.odb
 	LEVEL=dedup_$* $(call pnr_run,flow/spef.tcl,build/dedup_$*/final/spef.log)
 
 flat-timing: spef-engine spef-top
+	rm -rf build/flat
 	mkdir -p build/flat
-	$(call pnr_run,flow/flat_timing.tcl,build/flat/flat.log)
+	for corner in SS FF; do \
+	  FLAT_CORNER=$$corner $(call pnr_run,flow/port_reference.tcl,build/flat/reference_$$corner.log) || exit 1; \
+	  FLAT_CORNER=$$corner $(call pnr_run,flow/flat_timing.tcl,build/flat/flat_$$corner.log) || exit 1; \
+	done
 	python3 scripts/check_flow.py --level flat --reports build/flat/reports --stage flat \
 	  --setup-report build/flat/reports/setup.rpt --hold-report build/flat/reports/hold.rpt
 
