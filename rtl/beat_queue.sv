@@ -33,16 +33,6 @@ module beat_queue #(
   output logic        beat_last
 );
 
-  // Checks run once a reset has been seen: from a random start the state
-  // before the first reset is arbitrary. Simulation only; synthesis sees a
-  // constant and no register.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam int DEPTH = 1 << PTR_W;
 
   logic [DEPTH-1:0][63:0] data_q;
@@ -120,9 +110,18 @@ module beat_queue #(
   assign beat_cut      = cut_q[read_ptr[PTR_W-1:0]];
   assign beat_cut_lane = lane_q[read_ptr[PTR_W-1:0]];
 
+  // checks
+  // They run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     word_valid |-> (word_ptr - read_ptr) != (PTR_W + 1)'(DEPTH));
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     mark_valid |-> mark_ptr != word_ptr);
+`endif
 
 endmodule

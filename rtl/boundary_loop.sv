@@ -15,16 +15,6 @@ module boundary_loop (
   output logic [2:0] out_lane
 );
 
-  // Checks run once a reset has been seen: from a random start the state
-  // before the first reset is arbitrary. Simulation only; synthesis sees a
-  // constant and no register.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   // Bytes of the open chunk before this beat. The clamp ends a chunk at
   // 2048, so the length never reaches 2048 and 11 bits hold it.
   logic [10:0] length;
@@ -85,6 +75,14 @@ module boundary_loop (
     end
   end
 
+  // checks
+  // They run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) in_valid && !in_last |-> lanes == 8'hFF);
+`endif
 
 endmodule

@@ -31,16 +31,6 @@ module chunk_dispatcher #(
   input  logic [NUM_CORES-1:0][3:0]  rd_done_record
 );
 
-  // Checks run once a reset has been seen: from a random start the state
-  // before the first reset is arbitrary. Simulation only; synthesis sees a
-  // constant and no register.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam int RECORDS = 16;
 
   logic [RECORDS-1:0][55:0] records;
@@ -131,9 +121,19 @@ module chunk_dispatcher #(
     end
   end
 
+  // checks
+  // They run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
   // queue order
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) 5'(tail_ptr - head_ptr) <= 5'(RECORDS));
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) 5'(written_ptr - dispatch_ptr) <= 5'(tail_ptr - dispatch_ptr));
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) 5'(dispatch_ptr - head_ptr) <= 5'(tail_ptr - head_ptr));
+`endif
 
 endmodule

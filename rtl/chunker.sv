@@ -29,16 +29,6 @@ module chunker (
   output logic [3:0]  bytes_taken
 );
 
-  // Checks run once a reset has been seen: from a random start the state
-  // before the first reset is arbitrary. Simulation only; synthesis sees a
-  // constant and no register.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam int QUEUE_PTR_W = 3;
   localparam int QUEUE_DEPTH = 1 << QUEUE_PTR_W;
 
@@ -312,10 +302,19 @@ module chunker (
     .beat_last     (beat_last)
   );
 
+  // checks
+  // They run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
   // stream rules
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     accept && !strm_last |-> strm_keep == 8'hFF);
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     accept |-> strm_keep[0] && ((strm_keep & (strm_keep + 8'h01)) == 8'h00));
+`endif
 
 endmodule

@@ -21,16 +21,6 @@ module descriptor_merge
   input  logic                   egress_credit
 );
 
-  // Checks run once a reset has been seen: from a random start the state
-  // before the first reset is arbitrary. Simulation only; synthesis sees a
-  // constant and no register.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam int ENGINES  = 4;
   localparam int PTR_W    = $clog2(DEPTH);
   localparam int FILL_W   = $clog2(DEPTH + 1);
@@ -130,6 +120,13 @@ module descriptor_merge
     end
   end
 
+  // checks
+  // They run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
                    32'(fill) + 32'(arrivals) - 32'(pop) <= DEPTH)
     else $error("descriptor merge queue overflow");
@@ -137,5 +134,6 @@ module descriptor_merge
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
                    32'(credits) + 32'(credit_back) - 32'(pop) <= EGRESS_CREDITS)
     else $error("egress credit returned over the limit");
+`endif
 
 endmodule

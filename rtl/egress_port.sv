@@ -21,16 +21,6 @@ module egress_port
   output logic              count_desc
 );
 
-  // Checks run once a reset has been seen: from a random start the state
-  // before the first reset is arbitrary. Simulation only; synthesis sees a
-  // constant and no register.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   // the output register is one of the DEPTH places
   localparam int FIFO_DEPTH = DEPTH - 1;
   localparam int FILL_W     = $clog2(FIFO_DEPTH + 1);
@@ -121,8 +111,16 @@ module egress_port
 
   assign count_desc = credit;
 
+  // checks
+  // They run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
                    !(in_valid && fifo_count == FILL_W'(FIFO_DEPTH)))
     else $error("egress queue overflow");
+`endif
 
 endmodule

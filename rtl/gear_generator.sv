@@ -12,16 +12,6 @@ module gear_generator
   output logic [31:0] wr_data
 );
 
-  // Checks run once a reset has been seen: from a random start the state
-  // before the first reset is arbitrary. Simulation only; synthesis sees a
-  // constant and no register.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   logic [31:0] state_start;
   logic [31:0] state_in;
   logic [31:0] state_next;
@@ -61,6 +51,14 @@ module gear_generator
     end
   end
 
+  // checks
+  // They run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) start |-> !wr_en);
+`endif
 
 endmodule

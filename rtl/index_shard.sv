@@ -25,16 +25,6 @@ module index_shard #(
   output logic [23:0] srsp_ref
 );
 
-  // Checks run once a reset has been seen: from a random start the state
-  // before the first reset is arbitrary. Simulation only; synthesis sees a
-  // constant and no register.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam int WAYS    = 4;
   localparam int TAG_W   = 96;
   localparam int FIELD_W = 22;
@@ -326,6 +316,12 @@ module index_shard #(
   end
 
   // checks
+  // They run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
   property ranks_written_unique;
     @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       sram_we |-> (sram_wdata[0][RANK_LSB +: 2] ^ sram_wdata[1][RANK_LSB +: 2]
@@ -355,5 +351,6 @@ module index_shard #(
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) stage_valid[2] |-> $past(sram_ce && !sram_we))
     else $error("index_shard: read register loaded without a read");
+`endif
 
 endmodule

@@ -31,16 +31,6 @@ module ingress_distributor #(
   output logic             count_job
 );
 
-  // Checks run once a reset has been seen: from a random start the state
-  // before the first reset is arbitrary. Simulation only; synthesis sees a
-  // constant and no register.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam int ENGINES = 4;
   localparam int PTR_W   = $clog2(QUEUE_DEPTH);
   localparam int FILL_W  = $clog2(QUEUE_DEPTH + 1);
@@ -196,10 +186,6 @@ module ingress_distributor #(
     assign strm_last[e]  = queue_last[read_ptr] && beat_end;
     assign strm_keep[e]  = beat_end ? queue_tail_keep[read_ptr] : 8'hFF;
     assign strm_job[e]   = queue_job[read_ptr];
-
-    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-                     !(push && !pop && queue_count == FILL_W'(QUEUE_DEPTH)))
-      else $error("engine %0d beat queue overflow", e);
   end
 
   // registered ready
@@ -236,5 +222,20 @@ module ingress_distributor #(
       count_job <= in_valid && in_last;
     end
   end
+
+  // checks
+  // They run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
+  // no push into a full queue
+  for (genvar e = 0; e < ENGINES; e++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+                     !(g_engine[e].push && !g_engine[e].pop && g_engine[e].queue_count == FILL_W'(QUEUE_DEPTH)))
+      else $error("engine %0d beat queue overflow", e);
+  end
+`endif
 
 endmodule

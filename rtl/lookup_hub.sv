@@ -34,16 +34,6 @@ module lookup_hub (
   input  logic [3:0][23:0] srsp_ref
 );
 
-  // Checks run once a reset has been seen: from a random start the state
-  // before the first reset is arbitrary. Simulation only; synthesis sees a
-  // constant and no register.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam int ENGINES = 4;
 
   // input registers
@@ -188,9 +178,20 @@ module lookup_hub (
         lrsp_ref[d]   <= next_ref;
       end
     end
+  end
 
+  // checks
+  // They run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
+  // one response to an engine a cycle
+  for (genvar d = 0; d < 4; d++) begin : g_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0(route[d]))
       else $error("two lookup responses to engine %0d in one cycle", d);
   end
+`endif
 
 endmodule

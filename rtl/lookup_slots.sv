@@ -36,16 +36,6 @@ module lookup_slots
   input  logic                        desc_credit
 );
 
-  // Checks run once a reset has been seen: from a random start the state
-  // before the first reset is arbitrary. Simulation only; synthesis sees a
-  // constant and no register.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam int KEY_W  = 2 + SET_W + TAG_W;
   localparam int INDEX_W = $clog2(NUM_CORES);
   localparam int META_W = 1 + LEN_W + OFFSET_W + JOB_W;
@@ -187,6 +177,20 @@ module lookup_slots
     end
   end
 
+
+
+
+
+  logic unused_scan_en;
+  assign unused_scan_en = scan_en;
+
+  // checks
+  // They run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
   // protocol checks
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) lrsp_valid |-> in_flight && !lreq_valid && lrsp_slot == 4'(current))
     else $error("lookup response without a lookup in flight for its slot");
@@ -199,8 +203,6 @@ module lookup_slots
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(credits == 3'(DESC_CREDITS) && desc_credit))
     else $error("descriptor credit returned with every credit held");
-
-  logic unused_scan_en;
-  assign unused_scan_en = scan_en;
+`endif
 
 endmodule

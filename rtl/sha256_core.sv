@@ -35,16 +35,6 @@ module sha256_core (
   output logic         done_final
 );
 
-  // Checks run once a reset has been seen: from a random start the state
-  // before the first reset is arbitrary. Simulation only; synthesis sees a
-  // constant and no register.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   logic gclk;
   logic busy;
   logic accept;
@@ -336,9 +326,19 @@ module sha256_core (
   assign done_length = length;
   assign done_final  = final_chunk;
 
+  // checks
+  // They run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
   // protocol checks
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) task_valid |-> idle);
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) rd_grant |-> rd_req);
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) rd_valid |-> (arrived < requested));
+`endif
 
 endmodule

@@ -24,16 +24,6 @@ module staging_banks #(
   output logic [NUM_CORES-1:0][127:0] rd_data
 );
 
-  // Checks run once a reset has been seen: from a random start the state
-  // before the first reset is arbitrary. Simulation only; synthesis sees a
-  // constant and no register.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam int BANKS = 6;
 
   // SRAM inputs, all from flops
@@ -180,9 +170,17 @@ module staging_banks #(
     end
   end
 
+  // checks
+  // They run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
   // one grant a bank
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0(grant[bank]));
   end
+`endif
 
 endmodule

@@ -35,16 +35,6 @@ module staging_writer #(
   output logic [127:0]     write_data
 );
 
-  // Checks run once a reset has been seen: from a random start the state
-  // before the first reset is arbitrary. Simulation only; synthesis sees a
-  // constant and no register.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   localparam int QUEUE_DEPTH = 4;
 
   // word address as {row, bank}
@@ -283,11 +273,23 @@ module staging_writer #(
     end
   end
 
+  // checks
+  // They run once a reset has been seen: from a random start the state
+  // before the first reset is arbitrary.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
   // chunker rules
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) beat_valid |-> beat_count != 4'd0 && beat_count <= 4'd8);
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) beat_valid && beat_cut |-> {1'b0, beat_cut_lane} < beat_count);
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) beat_valid && beat_cut && beat_last |-> {1'b0, beat_cut_lane} < beat_count - 4'd1);
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) accept |-> chunk_length + {8'b0, head_bytes} <= 12'd2048);
+
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) accept && beat_first |-> job_position == 16'd0 && fill == 4'd0);
+`endif
 
 endmodule
