@@ -59,3 +59,13 @@ configuration.
 
 Flat timing of the top with the engines' netlists and parasitics
 (``make flat-timing``) checks that the two sides together fit the period.
+It loads one corner a session (setup at SS, hold at FF), and its top-level
+ports count from the register that the top alone takes as its mean, since
+in the flat design the engines' registers would move the mean.
+
+Both levels count their budgets from their own mean clock arrival, so the
+registers on the two sides of a port must be clocked together. The flat
+run therefore compares, for each engine, the mean clock arrival of the
+engine's registers behind its core-domain ports with that of the top's
+registers on the other side. The difference must stay within 34 ps, which
+is 5% of the period.

@@ -78,3 +78,74 @@ foreach {way pins} [list from_engines $engine_outputs to_engines $engine_inputs]
   report_checks -path_delay $side -through $pins -format full_clock_expanded \
     -group_path_count 2 -digits 1 > $reports/boundary_${name}_${way}_clock_$corner.rpt
 }
+
+# skew at the partition boundary
+# The port budgets of both levels count from their own mean clock arrival,
+# so the registers on the two sides of each engine's ports must be clocked
+# together. The mean arrival of each side is compared with the limit.
+proc arrival {clock_pin} {
+  with_output_to_variable text { report_arrival -digits 3 $clock_pin }
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "flat_timing: no rising core_clk arrival at [get_full_name $clock_pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc register_clock_pins {pins} {
+  set found {}
+  foreach pin $pins {
+    if {[catch {get_cells -of_objects $pin} inst] || $inst eq ""} continue
+    foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock"] {
+      dict set found [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  dict values $found
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set skew_limit [expr {[info exists ::env(FLAT_SKEW_LIMIT)] ? $::env(FLAT_SKEW_LIMIT) : 34.0}]
+set worst_skew 0.0
+set handle [open $reports/boundary_skew_$corner.rpt w]
+puts $handle [format "%-11s %8s %8s %8s %6s %6s" engine inside outside skew regs_in regs_out]
+foreach engine $engines {
+  set inside {}
+  set outside {}
+  foreach pin [get_pins $engine/*] {
+    set name [get_full_name $pin]
+    if {[regexp {/(core|ring)_clk$|/(engine_id|scan_en|test_mode|core_rst_n|ring_rst_n)} $name]} continue
+    if {[regexp {/ring_|/scan_(in|out)\[11\]$} $name]} continue
+    if {[get_property $pin direction] eq "output"} {
+      lappend inside {*}[get_fanin -to $pin -startpoints_only -flat]
+      lappend outside {*}[get_fanout -from $pin -endpoints_only -flat]
+    } else {
+      lappend outside {*}[get_fanin -to $pin -startpoints_only -flat]
+      lappend inside {*}[get_fanout -from $pin -endpoints_only -flat]
+    }
+  }
+  set inside_pins {}
+  set outside_pins {}
+  foreach pin [register_clock_pins [concat $inside $outside]] {
+    if {[string match $engine/* [get_full_name $pin]]} {
+      lappend inside_pins $pin
+    } else {
+      lappend outside_pins $pin
+    }
+  }
+  if {![llength $inside_pins] || ![llength $outside_pins]} {
+    error "flat_timing: no boundary registers found at $engine"
+  }
+  set inside_mean [mean [lmap pin $inside_pins {arrival $pin}]]
+  set outside_mean [mean [lmap pin $outside_pins {arrival $pin}]]
+  set skew [expr {$inside_mean - $outside_mean}]
+  set worst_skew [expr {max($worst_skew, abs($skew))}]
+  puts $handle [format "%-11s %8.1f %8.1f %8.1f %6d %6d" $engine $inside_mean $outside_mean $skew \
+    [llength $inside_pins] [llength $outside_pins]]
+}
+puts $handle [format "worst %.1f ps, limit %.1f ps" $worst_skew $skew_limit]
+close $handle
+if {$worst_skew > $skew_limit} {
+  error "flat_timing: boundary skew $worst_skew ps over the limit of $skew_limit ps"
+}

@@ -1,5 +1,7 @@
 include = "signoff/dedup_top.limits.toml"
 design = "designs/dedup_top.json"
+# The top holds some 470,000 cells flat, so every tool gets three times its time.
+patience = 3
 
 [files]
 synth = "build/dedup_top/synth/netlist.v"
