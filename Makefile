@@ -32,14 +32,14 @@ $(ENGINE)/synth/netlist.v: $(ENGINE)/synth.stamp
 	$(call synth_run,dedup_engine,$(ENGINE_FILES),constraints/dedup_engine.func.sdc,$(ENGINE)/synth)
 
 $(ENGINE)/floorplan.stamp: $(ENGINE)/synth/netlist.v FORCE
-	@$(STAMP) $@ $< flow/common.tcl flow/dedup_engine/floorplan.tcl flow/dedup_engine/grid.tcl \
+	@$(STAMP) $@ $< flow/common.tcl tools/layout_hooks.tcl flow/dedup_engine/floorplan.tcl flow/dedup_engine/grid.tcl \
 	  scripts/scan_insert.tcl tools/tools.mk
 
 $(ENGINE)/floorplan.odb: $(ENGINE)/floorplan.stamp
 	$(call pnr_run,flow/dedup_engine/floorplan.tcl,$(ENGINE)/floorplan.log)
 
 $(ENGINE)/place.stamp: $(ENGINE)/floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/common.tcl flow/dedup_engine/place.tcl scripts/scan_insert.tcl \
+	@$(STAMP) $@ $< flow/common.tcl tools/layout_hooks.tcl flow/dedup_engine/place.tcl scripts/scan_insert.tcl \
 	  constraints/dedup_engine.func.sdc tools/tools.mk
 
 $(ENGINE)/place.odb: $(ENGINE)/place.stamp
@@ -52,21 +52,21 @@ final-engine: $(ENGINE)/final/final.gds
 ENGINE_MERGE := QT_QPA_PLATFORM=offscreen klayout -zz
 
 $(ENGINE)/cts.stamp: $(ENGINE)/place.odb FORCE
-	@$(STAMP) $@ $< flow/common.tcl flow/dedup_engine/cts.tcl flow/dedup_engine/shift_holds.tcl \
+	@$(STAMP) $@ $< flow/common.tcl tools/layout_hooks.tcl flow/dedup_engine/cts.tcl flow/dedup_engine/shift_holds.tcl \
 	  constraints/dedup_engine.func.sdc tools/tools.mk
 
 $(ENGINE)/cts.odb: $(ENGINE)/cts.stamp
 	$(call pnr_run,flow/dedup_engine/cts.tcl,$(ENGINE)/cts.log)
 
 $(ENGINE)/route.stamp: $(ENGINE)/cts.odb FORCE
-	@$(STAMP) $@ $< flow/common.tcl flow/dedup_engine/route.tcl flow/dedup_engine/shift_holds.tcl \
+	@$(STAMP) $@ $< flow/common.tcl tools/layout_hooks.tcl flow/dedup_engine/route.tcl flow/dedup_engine/shift_holds.tcl \
 	  constraints/dedup_engine.func.sdc tools/tools.mk
 
 $(ENGINE)/route.odb: $(ENGINE)/route.stamp
 	$(call pnr_run,flow/dedup_engine/route.tcl,$(ENGINE)/route.log)
 
 $(ENGINE)/final.stamp: $(ENGINE)/route.odb FORCE
-	@$(STAMP) $@ $< flow/common.tcl flow/dedup_engine/finish.tcl flow/dedup_engine/shift_holds.tcl \
+	@$(STAMP) $@ $< flow/common.tcl tools/layout_hooks.tcl flow/dedup_engine/finish.tcl flow/dedup_engine/shift_holds.tcl \
 	  flow/dedup_engine/merge_gds.py constraints/dedup_engine.func.sdc tools/tools.mk
 
 $(ENGINE)/final/final.gds: $(ENGINE)/final.stamp
@@ -76,7 +76,7 @@ $(ENGINE)/final/final.gds: $(ENGINE)/final.stamp
 	  > $(ENGINE)/final/merge.log 2>&1 || { tail -20 $(ENGINE)/final/merge.log; exit 1; }
 
 $(ENGINE)/views.stamp: $(ENGINE)/final/final.gds FORCE
-	@$(STAMP) $@ $(ENGINE)/final/final.odb flow/common.tcl flow/dedup_engine/views.tcl \
+	@$(STAMP) $@ $(ENGINE)/final/final.odb flow/common.tcl tools/layout_hooks.tcl flow/dedup_engine/views.tcl \
 	  constraints/dedup_engine.func.sdc tools/tools.mk
 
 $(ENGINE)/views/dedup_engine.lef: $(ENGINE)/views.stamp
@@ -107,14 +107,14 @@ $(TOP)/synth/netlist.v: $(TOP)/synth.stamp
 	$(call synth_run,dedup_top,$(TOP_FILES),constraints/dedup_top.func.sdc,$(TOP)/synth,dedup_engine,$(TOP_LIBS))
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/netlist.v FORCE
-	@$(STAMP) $@ $< $(ENGINE_VIEWS)/dedup_engine.lef $(TOP_LIBS) flow/common.tcl flow/dedup_top/floorplan.tcl \
+	@$(STAMP) $@ $< $(ENGINE_VIEWS)/dedup_engine.lef $(TOP_LIBS) flow/common.tcl tools/layout_hooks.tcl flow/dedup_top/floorplan.tcl \
 	  flow/dedup_top/grid.tcl scripts/scan_insert.tcl tools/tools.mk
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call pnr_run,flow/dedup_top/floorplan.tcl,$(TOP)/floorplan.log)
 
 $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/common.tcl flow/dedup_top/place.tcl flow/dedup_top/scan_report.tcl \
+	@$(STAMP) $@ $< flow/common.tcl tools/layout_hooks.tcl flow/dedup_top/place.tcl flow/dedup_top/scan_report.tcl \
 	  flow/dedup_top/port_layers.tcl scripts/scan_insert.tcl \
 	  constraints/dedup_top.func.sdc tools/tools.mk tools/dedup_top_hooks.tcl
 
@@ -157,6 +157,21 @@ $(TOP)/final/final.gds: $(TOP)/final.stamp
 	$(GDS_MERGE) -rd top_def=$(TOP)/final/final.def -rd engine_gds=$(ENGINE)/final/final.gds \
 	  -rd out_gds=$@ -r flow/dedup_top/merge_gds.py > $(TOP)/final/merge.log 2>&1 || { tail -20 $(TOP)/final/merge.log; exit 1; }
 
+# the top's abstract and timing views for the chip, one corner a session
+.PHONY: views-top
+views-top: $(TOP)/views/dedup_top.lef
+
+$(TOP)/views.stamp: $(TOP)/final/final.gds FORCE
+	@$(STAMP) $@ $(TOP)/final/final.odb $(TOP_VIEWS) flow/dedup_top/corners.tcl flow/dedup_top/views.tcl \
+	  constraints/dedup_top.func.sdc tools/tools.mk tools/dedup_top_hooks.tcl
+
+$(TOP)/views/dedup_top.lef: $(TOP)/views.stamp
+	mkdir -p $(TOP)/views
+	for corner in fast typical slow; do \
+	  VIEW_CORNER=$$corner $(PNR) -log $(TOP)/views/$$corner.log flow/dedup_top/views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(TOP)/views/$$corner.log; exit 1; }; \
+	done
+
 # pictures of the placed and routed top
 .PHONY: pictures-top
 pictures-top: $(TOP)/final/final.gds
@@ -185,7 +200,7 @@ $(SHA)/synth/netlist.v: $(SHA)/synth.stamp
 	$(call synth_run,sha256_core,$(SHA_FILES),constraints/sha256_core.sdc,$(SHA)/synth)
 
 $(SHA)/place.stamp: $(SHA)/synth/netlist.v FORCE
-	@$(STAMP) $@ $< flow/common.tcl flow/sha256_core/place.tcl scripts/scan_insert.tcl \
+	@$(STAMP) $@ $< flow/common.tcl tools/layout_hooks.tcl flow/sha256_core/place.tcl scripts/scan_insert.tcl \
 	  constraints/sha256_core.sdc tools/tools.mk
 
 $(SHA)/place.odb: $(SHA)/place.stamp

@@ -28,7 +28,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+# The timing views are written without drivers, since the model would
+# count the clock port's driver into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # scan ports by domain

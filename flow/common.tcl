@@ -44,6 +44,9 @@ if {[info exists corners]} {
   read_corner_libs $corner
 }
 
+# steps that need the layout tool's own commands
+source tools/layout_hooks.tcl
+
 # cells kept from repair
 # DFFHQx4 has no scan twin, the scan flops come only from the scan step,
 # and latches and clock gates are placed by hand.

@@ -36,10 +36,10 @@ model:
 
 # top-level bench on the RTL, both levels
 bench-engine:
-	signoff run signoff/dedup_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-engine
+	signoff run signoff/dedup_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-engine
 
 bench-top:
-	signoff run signoff/dedup_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-top
+	signoff run signoff/dedup_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-top
 
 # floorplan and scan targets of the placed levels
 check-floorplan: $(ENGINE)/place.odb
@@ -155,8 +155,12 @@ signoff:
 
 # hand-off views of both levels
 HANDOFF := build/handoff
-handoff: final-engine views-engine final-top spef-engine spef-top
+handoff: final-engine views-engine final-top views-top spef-engine spef-top
 	mkdir -p $(HANDOFF)
+	cp build/dedup_top/views/dedup_top.lef $(HANDOFF)/dedup_top.lef
+	for corner in slow typical fast; do \
+	  cp build/dedup_top/views/dedup_top_$$corner.lib $(HANDOFF)/dedup_top_$$corner.lib || exit 1; \
+	done
 	cp build/dedup_top/final/final.gds $(HANDOFF)/dedup_top.gds
 	cp build/dedup_engine/final/final.gds $(HANDOFF)/dedup_engine.gds
 	cp build/dedup_engine/views/dedup_engine.lef $(HANDOFF)/dedup_engine.lef

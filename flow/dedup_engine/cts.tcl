@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 # 30 ps of the mean arrival, and the slew aim at the slow corner keeps the
 # typical clock slew under 60 ps.
 set_routing_layers -signal M2-M6 -clock M2-M6
-clock_tree_synthesis -max_skew 25 -max_slew 50 -no_inverters
+block_clock_tree 25 50
 set_propagated_clock [all_clocks]
 
 # SRAM clocks onto the tree

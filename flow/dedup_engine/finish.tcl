@@ -29,7 +29,7 @@ write_def build/dedup_engine/final/final.def
 write_verilog build/dedup_engine/final/final.v
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 report_worst_slack -max -digits 1 > $reports/wns.rpt
 report_tns -digits 1 > $reports/tns.rpt
 report_worst_slack -min -digits 1 > $reports/hold.rpt

@@ -72,13 +72,12 @@ detailed_route -output_drc $reports/drc_first.rpt -verbose 1
 # so ends are padded to 8 ps again and rerouted. Extraction drops the
 # router's patches, so a last detailed route puts them back before the
 # database is written.
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 8 \
-  -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+block_routed_repair $platform/rcx_patterns.rules 3 0 8
 detailed_route -output_drc $reports/drc.rpt -verbose 1
 write_db build/dedup_engine/route.odb
 write_def build/dedup_engine/route.def
 write_verilog build/dedup_engine/route.v
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 stage_reports route

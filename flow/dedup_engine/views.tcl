@@ -16,7 +16,7 @@ set clock_tree_built 1
 read_sdc constraints/dedup_engine.func.sdc
 set_propagated_clock [all_clocks]
 set_layout_rc
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 
 set views build/dedup_engine/views
 file mkdir $views
