@@ -231,10 +231,15 @@ Latency
      - 16
      -
 
-The limit is 18. The digest's completion is not visible at the ports, so
-the total is composed from these fixed latencies, each checked where it
-arises. Every step is a fixed pipeline without a queue in front of it
-when nothing else is in flight, which is what makes the sum exact.
+The limit is 18. Every step is a fixed pipeline without a queue in front
+of it when nothing else is in flight, which is what makes the sum exact.
+The digest's hand-off is not visible at the ports, so the unit bench
+``tb/unit/latency_tb.sv`` probes it inside each engine and counts the
+cycles to the descriptor's acceptance at ``m_axis``. It reaches all 16
+pairs of engine and shard, with literals and hits, and fails above
+``+latency_limit`` (18 by default). Every chunk measured 16 cycles
+(``make unit``, seeds 1 and 2). It covers single-block chunks from the
+first digest core of each engine only.
 
 Floorplan
 ---------
