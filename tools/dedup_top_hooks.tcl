@@ -12,9 +12,9 @@ proc top_net_layers {nets layers} {
 }
 
 # rounds of repair on extracted wires, each routed again
-proc top_routed_repair {rules hold_margin drc_report} {
-  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
-    -route_args [list -output_drc $drc_report]
+proc top_routed_repair {rules setup_margin hold_margin drc_report} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin $setup_margin \
+    -hold_margin $hold_margin -route_args [list -output_drc $drc_report]
 }
 
 # opens and loose ends in the routed wires
