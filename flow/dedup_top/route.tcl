@@ -20,8 +20,10 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # repair on global routes
 estimate_parasitics -global_routing
+# Sign-off read the ingress port paths 6 ps worse than the flow's
+# extraction, so setup is repaired to a margin of 10 ps.
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement
@@ -34,7 +36,7 @@ report_worst_slack -min -digits 1 > $reports/grt_hold.rpt
 detailed_route -output_drc $reports/drc.rpt -verbose 1
 
 # repair on extracted wires
-top_routed_repair $platform/rcx_patterns.rules 5 $reports/drc_repair.rpt
+top_routed_repair $platform/rcx_patterns.rules 10 5 $reports/drc_repair.rpt
 report_worst_slack -max -digits 1 > $reports/wns.rpt
 report_worst_slack -min -digits 1 > $reports/hold.rpt
 report_tns -digits 1 > $reports/tns.rpt
