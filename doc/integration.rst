@@ -9,8 +9,9 @@ to place it, feed it and time it.
 Hand-off views
 --------------
 
-``make handoff`` writes the views under ``build/handoff/``. The top's own
-abstract and timing views are not written yet.
+``make handoff`` writes the views under ``build/handoff/``. Each timing
+view is written in a session with one corner loaded, from the functional
+constraints without port drivers.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +20,10 @@ abstract and timing views are not written yet.
      - File
    * - Top GDS, engines merged
      - ``dedup_top.gds``
+   * - Top abstract
+     - ``dedup_top.lef``
+   * - Top timing views, slow, typical and fast
+     - ``dedup_top_{slow,typical,fast}.lib``
    * - Engine GDS
      - ``dedup_engine.gds``
    * - Engine abstract
