@@ -134,21 +134,21 @@ TOP_VIEWS := $(addprefix $(ENGINE_VIEWS)/dedup_engine,.lef _slow.lib _typical.li
 GDS_MERGE := QT_QPA_PLATFORM=offscreen klayout -zz
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
-	@$(STAMP) $@ $< $(TOP_VIEWS) flow/dedup_top/corners.tcl flow/dedup_top/cts.tcl flow/dedup_top/port_layers.tcl flow/dedup_top/shift_holds.tcl \
+	@$(STAMP) $@ $< $(TOP_VIEWS) flow/dedup_top/corners.tcl flow/dedup_top/cts.tcl flow/dedup_top/port_layers.tcl \
 	  constraints/dedup_top.func.sdc tools/tools.mk tools/dedup_top_hooks.tcl
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call pnr_run,flow/dedup_top/cts.tcl,$(TOP)/cts.log)
 
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
-	@$(STAMP) $@ $< flow/dedup_top/corners.tcl flow/dedup_top/route.tcl flow/dedup_top/shift_holds.tcl constraints/dedup_top.func.sdc \
+	@$(STAMP) $@ $< flow/dedup_top/corners.tcl flow/dedup_top/route.tcl constraints/dedup_top.func.sdc \
 	  tools/tools.mk tools/dedup_top_hooks.tcl
 
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call pnr_run,flow/dedup_top/route.tcl,$(TOP)/route.log)
 
 $(TOP)/final.stamp: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $< $(ENGINE)/final/final.gds flow/dedup_top/corners.tcl flow/dedup_top/finish.tcl flow/dedup_top/shift_holds.tcl \
+	@$(STAMP) $@ $< $(ENGINE)/final/final.gds flow/dedup_top/corners.tcl flow/dedup_top/finish.tcl \
 	  flow/dedup_top/merge_gds.py constraints/dedup_top.func.sdc tools/tools.mk tools/dedup_top_hooks.tcl
 
 $(TOP)/final/final.gds: $(TOP)/final.stamp

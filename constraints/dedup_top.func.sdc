@@ -109,11 +109,7 @@ set_false_path -setup -to [concat $core_scan_out $ring_scan_out]
 # synchronizer sees it. The ring reset gets one ring period. No hold check.
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
-# The layout flow keeps the hold check, which shift mode has, so that the
-# paths into the synchronizers are padded for it.
-if {![info exists ::free_test_inputs] || !$::free_test_inputs} {
-  set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
-}
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # clock crossings
 # The domains are asynchronous. Every crossing is a synchronized level or

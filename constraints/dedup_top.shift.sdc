@@ -9,10 +9,12 @@ set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
-# Shift with the reset synchronizers bypassed, so the reset ports reach the
-# registers directly.
+# The tester holds both resets released while it shifts. The synchronizers
+# are off the chains, and a reset would only reach the flops' functional
+# inputs, which scan_en deselects.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

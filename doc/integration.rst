@@ -55,7 +55,8 @@ Clocks
 the block has its own clock trees. Port timing counts from the mean clock
 arrival at the block's boundary registers, so the chip must balance the
 block's clock pin to the registers that talk to it. In scan shift both
-clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and both
+resets are held released.
 
 .. list-table:: Port budgets
    :header-rows: 1

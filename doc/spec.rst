@@ -300,7 +300,10 @@ asynchronous reset.
 
 Scan is full. Each chain holds flops of one clock domain, at most 2,000 of
 them, and the synchronizers stay off the chains. In ``shift`` mode both
-clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1. At the top
+the tester holds both resets released while it shifts. A reset would only
+reach the flops' functional inputs, which ``scan_en`` deselects, so the
+shift itself does not depend on it.
 
 Memories
 --------

@@ -5,7 +5,6 @@ source tools/dedup_top_hooks.tcl
 read_db build/dedup_top/place.odb
 set free_test_inputs 1
 read_sdc constraints/dedup_top.func.sdc
-source flow/dedup_top/shift_holds.tcl
 set_layout_rc
 set_dont_use $dont_use_cells
 set_dont_use *_ASAP7_75t_SL
@@ -29,7 +28,6 @@ report_clock_latency > $reports/latency.rpt
 # exists only once the tree is built.
 set ::clock_tree_built 1
 read_sdc constraints/dedup_top.func.sdc
-source flow/dedup_top/shift_holds.tcl
 set_propagated_clock [all_clocks]
 
 # repair

@@ -6,7 +6,6 @@ source tools/dedup_top_hooks.tcl
 read_db build/dedup_top/route.odb
 set ::clock_tree_built 1
 read_sdc constraints/dedup_top.func.sdc
-source flow/dedup_top/shift_holds.tcl
 set_propagated_clock [all_clocks]
 set reports build/dedup_top/final/reports
 file mkdir $reports

@@ -6,7 +6,6 @@ read_db build/dedup_top/cts.odb
 set free_test_inputs 1
 set ::clock_tree_built 1
 read_sdc constraints/dedup_top.func.sdc
-source flow/dedup_top/shift_holds.tcl
 set_propagated_clock [all_clocks]
 set_layout_rc
 set_dont_use $dont_use_cells
