@@ -40,10 +40,28 @@ name = "shift"
 sdc = ["constraints/dedup_top.shift.sdc"]
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_engine_*.core_rst_n", "u_engine_*.ring_rst_n"]
+modes = ["func"]
+reason = "reset ports into the engines, each of which has its own two-flop synchronizers, judged in the engine's own run"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_engine_*.scan_in"]
+reason = "scan inputs of the engines' chains; scan_en is 0 in functional mode, and each chain shifts on one clock under the shift constraints"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[70]", "m_axis_tdata[71]", "m_axis_tdata[72]", "m_axis_tdata[73]", "m_axis_tdata[74]", "m_axis_tdata[75]", "m_axis_tdata[76]", "m_axis_tdata[77]", "m_axis_tdata[78]", "m_axis_tdata[79]", "m_axis_tdata[80]", "m_axis_tdata[81]", "m_axis_tdata[82]", "m_axis_tdata[83]", "m_axis_tdata[84]", "m_axis_tdata[85]", "m_axis_tdata[86]", "m_axis_tdata[87]", "m_axis_tdata[88]", "m_axis_tdata[89]", "m_axis_tdata[90]", "m_axis_tdata[91]", "m_axis_tdata[92]", "m_axis_tdata[93]", "m_axis_tdata[94]", "m_axis_tdata[95]", "m_axis_tdata[96]", "m_axis_tdata[97]", "m_axis_tdata[98]", "m_axis_tdata[99]", "m_axis_tdata[100]", "m_axis_tdata[101]", "m_axis_tdata[102]", "m_axis_tdata[103]", "m_axis_tdata[104]", "m_axis_tdata[105]", "m_axis_tdata[106]", "m_axis_tdata[107]", "m_axis_tdata[108]", "m_axis_tdata[109]", "m_axis_tdata[110]", "m_axis_tdata[111]", "m_axis_tdata[112]", "m_axis_tdata[113]", "m_axis_tdata[114]", "m_axis_tdata[115]", "m_axis_tdata[116]", "m_axis_tdata[117]", "m_axis_tdata[118]", "m_axis_tdata[119]", "m_axis_tdata[120]", "m_axis_tdata[121]", "m_axis_tdata[122]", "m_axis_tdata[123]", "m_axis_tdata[124]", "m_axis_tdata[125]", "m_axis_tdata[126]", "m_axis_tdata[127]", "m_axis_tlast"]
+reason = "the descriptor fills the low 70 bits of the 128-bit egress word and the rest is zero, and every beat is a whole descriptor, so tlast is always 1"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
