@@ -1,0 +1,19 @@
+name,figure,value
+dedup_engine,bench_bytes_per_core_cycle,0.915
+dedup_engine,bench_bytes_per_cycle,29.308
+dedup_engine,bench_cycles,28683
+dedup_engine,bench_steady_end_ns,16062
+dedup_engine,bench_steady_start_ns,2352
+dedup_engine,cell_area_um2,17417.9
+dedup_engine,core_area_um2,50079.4
+dedup_engine,die_area_um2,50629.1
+dedup_engine,excepted_endpoints,688
+dedup_engine,exceptions,14
+dedup_engine,hold_slack_ns,0.013047
+dedup_engine,max_delays_ns,10.6779
+dedup_engine,period_ns,0.6779
+dedup_engine,power_mw,216.046
+dedup_engine,setup_slack_ns,0.00436
+dedup_engine,synth_cells,89191
+dedup_engine,timed_endpoints,88546
+dedup_engine,wire_length_um,872980
