@@ -20,3 +20,8 @@ cts,dedup_top,0.0,0.0,6.0,,,,,863aff6,clean checkout
 final,dedup_top,5.0,0.0,10.0,0,0,,,863aff6,clean checkout; extracted functional mode
 final,dedup_top,0.5,0.0,10.0,0,0,213528,,97ead8d,core reset bound of two periods; die area with engines
 flat,dedup_top,-68.9,-681.5,-95.5,,,,,97ead8d,four engine netlists with their parasitics; setup SS hold FF
+final,dedup_engine,0.6,0.0,13.4,0,0,34467,115863,8abb275,flow's extracted report; engine_id budget of 100 ps; SLVT 12.8%
+signoff,dedup_engine,4.4,,13.0,,0,50629,89191,08da060,whole sign-off PASS; IR 0.38% VDD 0.69% VSS
+final,dedup_top,13.7,0.0,10.0,0,0,213497,,f90043c,setup repaired to 10 ps; shift mode holds the resets released
+signoff-slack,dedup_top,2.1,,9.7,,,,,f90043c,signoff --only slack; 36 of 36 items
+flat,dedup_top,0.6,0.0,10.0,,,,,f90043c,engines' SPEF read under their instances; one corner a session; boundary skew 4.4 ps
