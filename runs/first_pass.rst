@@ -136,5 +136,20 @@ measured in its place is the engine's own drop with ideal supplies at its
 pins (0.38% VDD, 0.69% VSS). The top grid's share of the engines' current
 is not measured.
 
+The second whole run, on the same layout with the configuration of
+``7cc1988``, ended in ``SIGNOFF FAIL`` after 99 minutes: 27 checks passed
+(structure and crossings among them, and levels on the engine's run),
+``ir`` stayed open as above, and ``drc`` failed
+(``runs/signoff_dedup_top.txt``)::
+
+   FAIL  drc          3 of 4 items passed, 5902 s
+           fail rule/M4.S.2: 56 of 'Min. horizontal spacing between M4 : 40nm' at (556.30, 266.32) in dedup_top, ...
+           note: the deck ran on 500 of the die's 2496 windows; --seed draws others
+
+The markers lie in the top cell, inside the area of ``u_engine_2``, which
+is mirrored in y. The engine alone passes DRC and the router reported no
+violation at the top. The cause was not analysed before the session
+ended, and the item stands in ``signoff/pending``.
+
 Not run here: the whole ``make ci`` end to end, and ``make signoff`` from
 a clean checkout.

@@ -25,3 +25,4 @@ signoff,dedup_engine,4.4,,13.0,,0,50629,89191,08da060,whole sign-off PASS; IR 0.
 final,dedup_top,13.7,0.0,10.0,0,0,213497,,f90043c,setup repaired to 10 ps; shift mode holds the resets released
 signoff-slack,dedup_top,2.1,,9.7,,,,,f90043c,signoff --only slack; 36 of 36 items
 flat,dedup_top,0.6,0.0,10.0,,,,,f90043c,engines' SPEF read under their instances; one corner a session; boundary skew 4.4 ps
+signoff,dedup_top,2.1,,9.7,,56,239160,51088,f90043c,whole sign-off FAIL with configuration of 7cc1988; drc M4.S.2 56 markers; ir open (tool)
