@@ -148,8 +148,10 @@ The second whole run, on the same layout with the configuration of
 
 The markers lie in the top cell, inside the area of ``u_engine_2``, which
 is mirrored in y. The engine alone passes DRC and the router reported no
-violation at the top. The cause was not analysed before the session
-ended, and the item stands in ``signoff/pending``.
+violation at the top. The top's DEF has no M4 wire within 3 um of the
+first marker, so the shapes most likely come from the merged engine GDS.
+The cause was not analysed further, and the item stands in
+``signoff/pending``.
 
 Not run here: the whole ``make ci`` end to end, and ``make signoff`` from
 a clean checkout.
