@@ -35,3 +35,10 @@ macro_mw.fakeram_256x128 = 4.0
 [[goal]]
 figure = "bench_bytes_per_core_cycle"
 min = 0.85
+
+# Outline fixed at RTL freeze: the first synthesis after scan needs
+# 15,210 um2 of standard cells and the 18 SRAMs 16,854 um2, so 64%
+# utilization gives a core of 50,100 um2, and the die is 375.03 x 135.00 um.
+[[goal]]
+figure = "die_area_um2"
+max = 50630
