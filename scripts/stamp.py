@@ -2,11 +2,17 @@
 """Content stamp for make: rewrite STAMP only when the inputs' content changes.
 
 Usage: stamp.py STAMP [--text WORDS] [--list FILES.f] FILE...
+       stamp.py --check STAMP...
 
 The stamp holds one SHA-256 line per input (files by content, words as
 given, file lists with each file that they name, also through nested
 -f lines). A target that depends on the stamp is then redone when what it
 reads changes, not when a file is merely touched or rewritten alike.
+
+With --check, each stamp's lines are compared with what its inputs hold
+now, and any difference (or a missing stamp or input) fails. A chain of
+stamps that all hold is a chain of stages built from today's inputs.
+
 """
 import hashlib
 import pathlib
@@ -27,7 +33,35 @@ def list_files(file_list):
     return found
 
 
+def check(stamps):
+    stale = 0
+    for name in stamps:
+        stamp = pathlib.Path(name)
+        if not stamp.is_file():
+            print(f"stamp.py: missing stamp {name}", file=sys.stderr)
+            stale += 1
+            continue
+        lines = stamp.read_text().splitlines()
+        if not lines:
+            print(f"stamp.py: empty stamp {name}", file=sys.stderr)
+            stale += 1
+        for line in lines:
+            digest, _, word = line.partition("  ")
+            if word.startswith("text:"):
+                now = hashlib.sha256(word[5:].encode()).hexdigest()
+            elif pathlib.Path(word).is_file():
+                now = hashlib.sha256(pathlib.Path(word).read_bytes()).hexdigest()
+            else:
+                now = "missing"
+            if now != digest:
+                print(f"stamp.py: {name}: {word} has changed since the stage ran", file=sys.stderr)
+                stale += 1
+    return 1 if stale else 0
+
+
 def main(argv):
+    if len(argv) > 2 and argv[1] == "--check":
+        return check(argv[2:])
     if len(argv) < 2:
         print(__doc__, file=sys.stderr)
         return 2

@@ -69,26 +69,27 @@ scan-shift-engine: $(ENGINE)/place.odb
 	grep 'scan_shift: pass' $(SCAN_BUILD)/sim.log
 
 # equivalence of each level's last netlist with the RTL
-# The latest stage found is taken. A layout netlist older than the
-# synthesis netlist is left from an earlier run, so it is refused.
+# The latest stage found is taken. Its netlist counts only if the content
+# stamps of every stage up to it still hold, so a netlist left from an
+# earlier run is refused.
 ENGINE_NETLISTS := $(ENGINE)/final/final.v $(ENGINE)/route.v $(ENGINE)/cts.v $(ENGINE)/place.v
 TOP_NETLISTS := $(TOP)/final/final.v $(TOP)/route.v $(TOP)/cts.v $(TOP)/place.v
 EQUIV_ENGINE_NETLIST ?= $(firstword $(wildcard $(ENGINE_NETLISTS)) $(ENGINE)/synth/netlist.v)
 EQUIV_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_NETLISTS)) $(TOP)/synth/netlist.v)
+stage_names = $(if $(filter %/final/final.v,$(2)),floorplan place cts route final,$(if $(filter %/route.v,$(2)),floorplan place cts route,$(if $(filter %/cts.v,$(2)),floorplan place cts,$(if $(filter %/place.v,$(2)),floorplan place))))
+stage_stamps = $(1)/synth.stamp $(addprefix $(1)/,$(addsuffix .stamp,$(call stage_names,$(1),$(2))))
 stitched = $(if $(filter %/synth/netlist.v,$(1)),,$(EQUIV_SCAN))
 EQUIV_ENGINE_OPTIONS = $(call stitched,$(EQUIV_ENGINE_NETLIST))
 EQUIV_TOP_OPTIONS = --blackbox dedup_engine --lib $(TOP_LIBS) $(call stitched,$(EQUIV_TOP_NETLIST))
 
 equiv-engine:
 	test -f $(EQUIV_ENGINE_NETLIST)
-	@test ! $(ENGINE)/synth/netlist.v -nt $(EQUIV_ENGINE_NETLIST) \
-	  || { echo "$(EQUIV_ENGINE_NETLIST) is older than the synthesis netlist"; exit 1; }
+	$(STAMP) --check $(call stage_stamps,$(ENGINE),$(EQUIV_ENGINE_NETLIST))
 	$(call equiv_run,dedup_engine,$(EQUIV_ENGINE_NETLIST),$(ENGINE)/synth/stages,build/equiv/dedup_engine,$(EQUIV_ENGINE_OPTIONS))
 
 equiv-top:
 	test -f $(EQUIV_TOP_NETLIST)
-	@test ! $(TOP)/synth/netlist.v -nt $(EQUIV_TOP_NETLIST) \
-	  || { echo "$(EQUIV_TOP_NETLIST) is older than the synthesis netlist"; exit 1; }
+	$(STAMP) --check $(call stage_stamps,$(TOP),$(EQUIV_TOP_NETLIST))
 	$(call equiv_run,dedup_top,$(EQUIV_TOP_NETLIST),$(TOP)/synth/stages,build/equiv/dedup_top,$(EQUIV_TOP_OPTIONS))
 
 # CI
