@@ -249,8 +249,9 @@ cells take 15,210 um2 after scan and its 18 SRAMs 16,854 um2, so at the
 starting utilization of 64% the core needs 50,108 um2. We choose the
 height ``h`` from ``2.5 h^2 + 40 h = area``, which makes two engines side
 by side over the spine come out near 2.5:1 at the top, and round it to
-whole rows. The engine is 375.246 x 135.000 um and the top 770.688 x
-310.500 um (2.48:1), from the first full layout (``runs/engine_layout.rst``
+whole rows. The outline fixed at RTL freeze is 375.03 x 135.00 um for the
+engine (at most 50,630 um2 of die) and 770.256 x 310.5 um for the top
+(2.48:1). The first full layout was 0.216 um wider (``runs/engine_layout.rst``
 and ``runs/top_layout.rst``).
 
 .. list-table::
@@ -259,9 +260,9 @@ and ``runs/top_layout.rst``).
    * - Item
      - Value
    * - Engine die
-     - 375.246 x 135.000 um, SRAMs in a row along the north edge
+     - 375.03 x 135.00 um, SRAMs in a row along the north edge
    * - Top die
-     - 770.688 x 310.500 um
+     - 770.256 x 310.5 um
    * - Spine
      - 40.5 um between the north and south engines
    * - Channel between west and east engines

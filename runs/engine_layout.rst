@@ -24,7 +24,8 @@ even row count.
    * - Item
      - Value
    * - Die
-     - 375.246 x 135.000 um (2.78:1)
+     - 375.246 x 135.000 um (2.78:1) in this first layout; 375.03 x
+       135.00 um from RTL freeze on
    * - Core
      - 374.166 x 133.920 um, 496 rows
    * - Top outline, with a 12 um channel and the 40 um spine

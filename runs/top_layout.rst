@@ -19,6 +19,10 @@ The engine is 375.246 x 135.000 um. Two engines side by side with 5 um at
 each end and a 10 um channel give 770.688 um, and two rows of them over a
 40.5 um spine (150 rows) give 310.500 um.
 
+This record is of the first full layout. The outline fixed at RTL freeze,
+and used by every later run, is 375.03 x 135.00 um for the engine and
+770.256 x 310.5 um for the top.
+
 .. list-table::
    :header-rows: 1
 
