@@ -12,7 +12,10 @@ proc top_net_layers {nets layers} {
 }
 
 # rounds of repair on extracted wires, each routed again
+# The repair goes on past the worst end, so that every end below the margin
+# is taken up to it, not only the worst.
 proc top_routed_repair {rules setup_margin hold_margin drc_report} {
+  set_opt_config -close_reachable 1
   repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin $setup_margin \
     -hold_margin $hold_margin -route_args [list -output_drc $drc_report]
 }
