@@ -20,8 +20,6 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # repair on global routes
 estimate_parasitics -global_routing
-# Sign-off read the ingress port paths 6 ps worse than the flow's
-# extraction, so setup is repaired to a margin of 10 ps.
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
@@ -36,7 +34,13 @@ report_worst_slack -min -digits 1 > $reports/grt_hold.rpt
 detailed_route -output_drc $reports/drc.rpt -verbose 1
 
 # repair on extracted wires
-top_routed_repair $platform/rcx_patterns.rules 10 5 $reports/drc_repair.rpt
+# Sign-off's parasitics give the core clock tree some 3% more delay than
+# the flow's extraction. On an ingress port path, whose launch counts from
+# a register's late arrival of about 680 ps, that cost 16 ps of slack, so
+# the routed repair aims at 30 ps of setup. The same margin on global
+# routes took out 1,879 buffers, and hold repair then broke setup at the
+# hub by 14 ps.
+top_routed_repair $platform/rcx_patterns.rules 30 5 $reports/drc_repair.rpt
 report_worst_slack -max -digits 1 > $reports/wns.rpt
 report_worst_slack -min -digits 1 > $reports/hold.rpt
 report_tns -digits 1 > $reports/tns.rpt
