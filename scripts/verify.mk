@@ -56,17 +56,7 @@ xcheck:
 	  || { tail -30 $(XCHECK_BUILD)/sim.log; exit 1; }
 	grep 'xcheck: pass' $(XCHECK_BUILD)/sim.log
 
-# scan shift through every chain of the placed engine's netlist
-SCAN_BUILD := build/scan_shift/dedup_engine
-ENGINE_CHAINS := 12
-
-scan-shift-engine: $(ENGINE)/place.odb
-	@mkdir -p $(SCAN_BUILD)
-	python3 scripts/scan_shift.py --netlist $(ENGINE)/place.v --report $(ENGINE)/reports/scan_chains.json \
-	  --log $(ENGINE)/place.log --chains $(ENGINE_CHAINS) --out $(SCAN_BUILD)
-	timeout $(SIM_TIMEOUT) $(call sim_netlist_run,$(SCAN_BUILD)/files.f,scan_shift_tb) > $(SCAN_BUILD)/sim.log 2>&1 \
-	  || { tail -30 $(SCAN_BUILD)/sim.log; exit 1; }
-	grep 'scan_shift: pass' $(SCAN_BUILD)/sim.log
+include scripts/scan.mk
 
 # equivalence of each level's last netlist with the RTL
 # The latest stage found is taken. Its netlist counts only if the content
@@ -112,7 +102,7 @@ ci:
 	done
 	$(MAKE) equiv-engine
 	$(MAKE) equiv-top
-	$(MAKE) scan-shift-engine
+	$(MAKE) scan-shift-engine scan-shift-top
 	$(MAKE) check-floorplan check-floorplan-top
 	$(MAKE) check-flow
 
@@ -147,9 +137,9 @@ check-vt:
 signoff:
 	$(MAKE) final-engine views-engine final-top
 	status=0; \
-	signoff run signoff/dedup_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/dedup_engine || status=1; \
-	signoff run signoff/dedup_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/dedup_top || status=1; \
-	for check in xcheck scan-shift-engine flat-timing check-vt check-floorplan check-floorplan-top check-flow; do \
+	signoff run signoff/dedup_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/dedup_engine || status=1; \
+	signoff run signoff/dedup_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/dedup_top || status=1; \
+	for check in xcheck scan-shift-engine scan-shift-top flat-timing check-vt check-floorplan check-floorplan-top check-flow; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

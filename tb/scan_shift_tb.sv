@@ -2,21 +2,26 @@
 module scan_shift_tb;
 
   import dedup_pkg::*;
+  import scan_shift_chains::*;
 
-  localparam int HALF_PERIOD = 5000;
-  localparam int EXTRA       = 300;
-  localparam int MAX_LENGTH  = 4096;
+  logic              core_clk;
+  logic              ring_clk;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
 
-  logic                     clk = 1'b0;
-  logic [ENGINE_CHAINS-1:0] scan_in = '0;
-  logic [ENGINE_CHAINS-1:0] scan_out;
+  initial if (CHAINS != ENGINE_CHAINS) $fatal(1, "scan_shift: %0d chains, the engine has %0d", CHAINS, ENGINE_CHAINS);
 
-  always #HALF_PERIOD clk = ~clk;
+  scan_shift_check u_check (
+    .core_clk (core_clk),
+    .ring_clk (ring_clk),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
 
-  // functional inputs held at 0
+  // shift mode, functional inputs held at 0
   dedup_engine u_dut (
-    .core_clk       (clk),
-    .ring_clk       (clk),
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
     .core_rst_n     (1'b1),
     .ring_rst_n     (1'b1),
     .scan_en        (1'b1),
@@ -59,55 +64,5 @@ module scan_shift_tb;
     .ring_out_valid (),
     .ring_out_data  ()
   );
-
-  int length[ENGINE_CHAINS];
-  int longest = 0;
-  int errors = 0;
-  bit sent[ENGINE_CHAINS][$];
-
-  initial begin
-    int   cycles;
-    int   first;
-    bit   expected;
-    logic observed;
-
-    // lengths from the chain report
-    for (int chain = 0; chain < ENGINE_CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]))
-        $fatal(1, "scan_shift: no +length%0d", chain);
-      if (length[chain] < 1 || length[chain] > MAX_LENGTH)
-        $fatal(1, "scan_shift: chain %0d length %0d out of range", chain, length[chain]);
-      if (length[chain] > longest) longest = length[chain];
-    end
-    cycles = longest + EXTRA;
-
-    // Each flop's SI reads the previous flop's QN, so a bit leaves a chain
-    // of odd length inverted. The pattern goes in a half period before each
-    // rising edge, and scan_out is read a half period after it.
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(negedge clk);
-      for (int chain = 0; chain < ENGINE_CHAINS; chain++) begin
-        first = cycle - length[chain];
-        if (first >= 0) begin
-          expected = sent[chain][first] ^ length[chain][0];
-          observed = scan_out[chain];
-          if (observed !== expected) begin
-            if (errors < 20)
-              $error("chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle, observed, expected);
-            errors++;
-          end
-        end
-        sent[chain].push_back(1'($urandom));
-        scan_in[chain] = sent[chain][cycle];
-      end
-    end
-
-    if (errors == 0)
-      $display("scan_shift: pass, %0d chains, longest %0d flops, %0d bits compared a chain at least",
-               ENGINE_CHAINS, longest, EXTRA);
-    else
-      $fatal(1, "scan_shift: %0d mismatches", errors);
-    $finish;
-  end
 
 endmodule
