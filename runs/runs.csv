@@ -26,3 +26,11 @@ final,dedup_top,13.7,0.0,10.0,0,0,213497,,f90043c,setup repaired to 10 ps; shift
 signoff-slack,dedup_top,2.1,,9.7,,,,,f90043c,signoff --only slack; 36 of 36 items
 flat,dedup_top,0.6,0.0,10.0,,,,,f90043c,engines' SPEF read under their instances; one corner a session; boundary skew 4.4 ps
 signoff,dedup_top,2.1,,9.7,,56,239160,51088,f90043c,whole sign-off FAIL with configuration of 7cc1988; drc M4.S.2 56 markers; ir open (tool)
+final,dedup_engine,0.6,,13.4,0,0,,,32be1a3,53 macro-grid vias beside SRAM pins removed; m4_tip_gaps 0 (was 53)
+signoff-drc,dedup_engine,,,,,0,,,32be1a3,signoff --only drc --seed 1; 107 of 532 windows; pass
+signoff-drc,dedup_engine,,,,,0,,,32be1a3,signoff --only drc --seed 2; 107 of 532 windows; pass
+final,dedup_top,-13.9,,7.7,0,0,,,32be1a3,setup margin 30 ps at global and detailed routes; hold repair broke hub paths; dropped
+final,dedup_top,15.6,,9.9,0,0,,,32be1a3,setup margin 10 ps at global routes and 30 ps after detailed routing
+signoff-slack,dedup_top,5.8,,9.7,,,,,32be1a3,signoff --only slack,electrical on the row above
+final,dedup_top,18.1,,9.9,0,0,,,7ccc405,routed repair closes every end below the margin
+signoff-slack,dedup_top,6.4,,9.7,,,,,7ccc405,signoff --only slack,electrical on the row above

@@ -57,6 +57,7 @@ xcheck:
 	grep 'xcheck: pass' $(XCHECK_BUILD)/sim.log
 
 include scripts/scan.mk
+include scripts/ir.mk
 
 # equivalence of each level's last netlist with the RTL
 # The latest stage found is taken. Its netlist counts only if the content
@@ -139,7 +140,7 @@ signoff:
 	status=0; \
 	signoff run signoff/dedup_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/dedup_engine || status=1; \
 	signoff run signoff/dedup_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/dedup_top || status=1; \
-	for check in xcheck scan-shift-engine scan-shift-top flat-timing check-vt check-floorplan check-floorplan-top check-flow; do \
+	for check in ir-top xcheck scan-shift-engine scan-shift-top flat-timing check-vt check-floorplan check-floorplan-top check-flow; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

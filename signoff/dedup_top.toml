@@ -69,11 +69,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
-# Bump pads on the M9 straps, 50 um apart on each net, written by
+# Bump pads of 16 um on the M9 straps, 50 um apart on each net, each fed at
+# every strap of its net under it; written by
 # python3 flow/dedup_top/bumps.py build/dedup_top/final/final.def
 [power]
-sources.VDD = [["M9", 5.200, 25.000], ["M9", 5.200, 75.000], ["M9", 5.200, 125.000], ["M9", 5.200, 175.000], ["M9", 5.200, 225.000], ["M9", 5.200, 275.000], ["M9", 55.200, 25.000], ["M9", 55.200, 75.000], ["M9", 55.200, 125.000], ["M9", 55.200, 175.000], ["M9", 55.200, 225.000], ["M9", 55.200, 275.000], ["M9", 105.200, 25.000], ["M9", 105.200, 75.000], ["M9", 105.200, 125.000], ["M9", 105.200, 175.000], ["M9", 105.200, 225.000], ["M9", 105.200, 275.000], ["M9", 155.200, 25.000], ["M9", 155.200, 75.000], ["M9", 155.200, 125.000], ["M9", 155.200, 175.000], ["M9", 155.200, 225.000], ["M9", 155.200, 275.000], ["M9", 205.200, 25.000], ["M9", 205.200, 75.000], ["M9", 205.200, 125.000], ["M9", 205.200, 175.000], ["M9", 205.200, 225.000], ["M9", 205.200, 275.000], ["M9", 255.200, 25.000], ["M9", 255.200, 75.000], ["M9", 255.200, 125.000], ["M9", 255.200, 175.000], ["M9", 255.200, 225.000], ["M9", 255.200, 275.000], ["M9", 305.200, 25.000], ["M9", 305.200, 75.000], ["M9", 305.200, 125.000], ["M9", 305.200, 175.000], ["M9", 305.200, 225.000], ["M9", 305.200, 275.000], ["M9", 355.200, 25.000], ["M9", 355.200, 75.000], ["M9", 355.200, 125.000], ["M9", 355.200, 175.000], ["M9", 355.200, 225.000], ["M9", 355.200, 275.000], ["M9", 405.200, 25.000], ["M9", 405.200, 75.000], ["M9", 405.200, 125.000], ["M9", 405.200, 175.000], ["M9", 405.200, 225.000], ["M9", 405.200, 275.000], ["M9", 455.200, 25.000], ["M9", 455.200, 75.000], ["M9", 455.200, 125.000], ["M9", 455.200, 175.000], ["M9", 455.200, 225.000], ["M9", 455.200, 275.000], ["M9", 505.200, 25.000], ["M9", 505.200, 75.000], ["M9", 505.200, 125.000], ["M9", 505.200, 175.000], ["M9", 505.200, 225.000], ["M9", 505.200, 275.000], ["M9", 555.200, 25.000], ["M9", 555.200, 75.000], ["M9", 555.200, 125.000], ["M9", 555.200, 175.000], ["M9", 555.200, 225.000], ["M9", 555.200, 275.000], ["M9", 605.200, 25.000], ["M9", 605.200, 75.000], ["M9", 605.200, 125.000], ["M9", 605.200, 175.000], ["M9", 605.200, 225.000], ["M9", 605.200, 275.000], ["M9", 655.200, 25.000], ["M9", 655.200, 75.000], ["M9", 655.200, 125.000], ["M9", 655.200, 175.000], ["M9", 655.200, 225.000], ["M9", 655.200, 275.000], ["M9", 705.200, 25.000], ["M9", 705.200, 75.000], ["M9", 705.200, 125.000], ["M9", 705.200, 175.000], ["M9", 705.200, 225.000], ["M9", 705.200, 275.000], ["M9", 755.200, 25.000], ["M9", 755.200, 75.000], ["M9", 755.200, 125.000], ["M9", 755.200, 175.000], ["M9", 755.200, 225.000], ["M9", 755.200, 275.000]]
-sources.VSS = [["M9", 2.000, 25.000], ["M9", 2.000, 75.000], ["M9", 2.000, 125.000], ["M9", 2.000, 175.000], ["M9", 2.000, 225.000], ["M9", 2.000, 275.000], ["M9", 52.000, 25.000], ["M9", 52.000, 75.000], ["M9", 52.000, 125.000], ["M9", 52.000, 175.000], ["M9", 52.000, 225.000], ["M9", 52.000, 275.000], ["M9", 102.000, 25.000], ["M9", 102.000, 75.000], ["M9", 102.000, 125.000], ["M9", 102.000, 175.000], ["M9", 102.000, 225.000], ["M9", 102.000, 275.000], ["M9", 152.000, 25.000], ["M9", 152.000, 75.000], ["M9", 152.000, 125.000], ["M9", 152.000, 175.000], ["M9", 152.000, 225.000], ["M9", 152.000, 275.000], ["M9", 202.000, 25.000], ["M9", 202.000, 75.000], ["M9", 202.000, 125.000], ["M9", 202.000, 175.000], ["M9", 202.000, 225.000], ["M9", 202.000, 275.000], ["M9", 252.000, 25.000], ["M9", 252.000, 75.000], ["M9", 252.000, 125.000], ["M9", 252.000, 175.000], ["M9", 252.000, 225.000], ["M9", 252.000, 275.000], ["M9", 302.000, 25.000], ["M9", 302.000, 75.000], ["M9", 302.000, 125.000], ["M9", 302.000, 175.000], ["M9", 302.000, 225.000], ["M9", 302.000, 275.000], ["M9", 352.000, 25.000], ["M9", 352.000, 75.000], ["M9", 352.000, 125.000], ["M9", 352.000, 175.000], ["M9", 352.000, 225.000], ["M9", 352.000, 275.000], ["M9", 402.000, 25.000], ["M9", 402.000, 75.000], ["M9", 402.000, 125.000], ["M9", 402.000, 175.000], ["M9", 402.000, 225.000], ["M9", 402.000, 275.000], ["M9", 452.000, 25.000], ["M9", 452.000, 75.000], ["M9", 452.000, 125.000], ["M9", 452.000, 175.000], ["M9", 452.000, 225.000], ["M9", 452.000, 275.000], ["M9", 502.000, 25.000], ["M9", 502.000, 75.000], ["M9", 502.000, 125.000], ["M9", 502.000, 175.000], ["M9", 502.000, 225.000], ["M9", 502.000, 275.000], ["M9", 552.000, 25.000], ["M9", 552.000, 75.000], ["M9", 552.000, 125.000], ["M9", 552.000, 175.000], ["M9", 552.000, 225.000], ["M9", 552.000, 275.000], ["M9", 602.000, 25.000], ["M9", 602.000, 75.000], ["M9", 602.000, 125.000], ["M9", 602.000, 175.000], ["M9", 602.000, 225.000], ["M9", 602.000, 275.000], ["M9", 652.000, 25.000], ["M9", 652.000, 75.000], ["M9", 652.000, 125.000], ["M9", 652.000, 175.000], ["M9", 652.000, 225.000], ["M9", 652.000, 275.000], ["M9", 702.000, 25.000], ["M9", 702.000, 75.000], ["M9", 702.000, 125.000], ["M9", 702.000, 175.000], ["M9", 702.000, 225.000], ["M9", 702.000, 275.000], ["M9", 752.000, 25.000], ["M9", 752.000, 75.000], ["M9", 752.000, 125.000], ["M9", 752.000, 175.000], ["M9", 752.000, 225.000], ["M9", 752.000, 275.000]]
+sources.VDD = [["M9", 10.640, 19.000], ["M9", 10.640, 25.000], ["M9", 10.640, 31.000], ["M9", 17.040, 19.000], ["M9", 17.040, 25.000], ["M9", 17.040, 31.000], ["M9", 10.640, 69.000], ["M9", 10.640, 75.000], ["M9", 10.640, 81.000], ["M9", 17.040, 69.000], ["M9", 17.040, 75.000], ["M9", 17.040, 81.000], ["M9", 10.640, 119.000], ["M9", 10.640, 125.000], ["M9", 10.640, 131.000], ["M9", 17.040, 119.000], ["M9", 17.040, 125.000], ["M9", 17.040, 131.000], ["M9", 10.640, 169.000], ["M9", 10.640, 175.000], ["M9", 10.640, 181.000], ["M9", 17.040, 169.000], ["M9", 17.040, 175.000], ["M9", 17.040, 181.000], ["M9", 10.640, 219.000], ["M9", 10.640, 225.000], ["M9", 10.640, 231.000], ["M9", 17.040, 219.000], ["M9", 17.040, 225.000], ["M9", 17.040, 231.000], ["M9", 10.640, 269.000], ["M9", 10.640, 275.000], ["M9", 10.640, 281.000], ["M9", 17.040, 269.000], ["M9", 17.040, 275.000], ["M9", 17.040, 281.000], ["M9", 55.440, 19.000], ["M9", 55.440, 25.000], ["M9", 55.440, 31.000], ["M9", 61.840, 19.000], ["M9", 61.840, 25.000], ["M9", 61.840, 31.000], ["M9", 68.240, 19.000], ["M9", 68.240, 25.000], ["M9", 68.240, 31.000], ["M9", 55.440, 69.000], ["M9", 55.440, 75.000], ["M9", 55.440, 81.000], ["M9", 61.840, 69.000], ["M9", 61.840, 75.000], ["M9", 61.840, 81.000], ["M9", 68.240, 69.000], ["M9", 68.240, 75.000], ["M9", 68.240, 81.000], ["M9", 55.440, 119.000], ["M9", 55.440, 125.000], ["M9", 55.440, 131.000], ["M9", 61.840, 119.000], ["M9", 61.840, 125.000], ["M9", 61.840, 131.000], ["M9", 68.240, 119.000], ["M9", 68.240, 125.000], ["M9", 68.240, 131.000], ["M9", 55.440, 169.000], ["M9", 55.440, 175.000], ["M9", 55.440, 181.000], ["M9", 61.840, 169.000], ["M9", 61.840, 175.000], ["M9", 61.840, 181.000], ["M9", 68.240, 169.000], ["M9", 68.240, 175.000], ["M9", 68.240, 181.000], ["M9", 55.440, 219.000], ["M9", 55.440, 225.000], ["M9", 55.440, 231.000], ["M9", 61.840, 219.000], ["M9", 61.840, 225.000], ["M9", 61.840, 231.000], ["M9", 68.240, 219.000], ["M9", 68.240, 225.000], ["M9", 68.240, 231.000], ["M9", 55.440, 269.000], ["M9", 55.440, 275.000], ["M9", 55.440, 281.000], ["M9", 61.840, 269.000], ["M9", 61.840, 275.000], ["M9", 61.840, 281.000], ["M9", 68.240, 269.000], ["M9", 68.240, 275.000], ["M9", 68.240, 281.000], ["M9", 106.640, 19.000], ["M9", 106.640, 25.000], ["M9", 106.640, 31.000], ["M9", 113.040, 19.000], ["M9", 113.040, 25.000], ["M9", 113.040, 31.000], ["M9", 119.440, 19.000], ["M9", 119.440, 25.000], ["M9", 119.440, 31.000], ["M9", 106.640, 69.000], ["M9", 106.640, 75.000], ["M9", 106.640, 81.000], ["M9", 113.040, 69.000], ["M9", 113.040, 75.000], ["M9", 113.040, 81.000], ["M9", 119.440, 69.000], ["M9", 119.440, 75.000], ["M9", 119.440, 81.000], ["M9", 106.640, 119.000], ["M9", 106.640, 125.000], ["M9", 106.640, 131.000], ["M9", 113.040, 119.000], ["M9", 113.040, 125.000], ["M9", 113.040, 131.000], ["M9", 119.440, 119.000], ["M9", 119.440, 125.000], ["M9", 119.440, 131.000], ["M9", 106.640, 169.000], ["M9", 106.640, 175.000], ["M9", 106.640, 181.000], ["M9", 113.040, 169.000], ["M9", 113.040, 175.000], ["M9", 113.040, 181.000], ["M9", 119.440, 169.000], ["M9", 119.440, 175.000], ["M9", 119.440, 181.000], ["M9", 106.640, 219.000], ["M9", 106.640, 225.000], ["M9", 106.640, 231.000], ["M9", 113.040, 219.000], ["M9", 113.040, 225.000], ["M9", 113.040, 231.000], ["M9", 119.440, 219.000], ["M9", 119.440, 225.000], ["M9", 119.440, 231.000], ["M9", 106.640, 269.000], ["M9", 106.640, 275.000], ["M9", 106.640, 281.000], ["M9", 113.040, 269.000], ["M9", 113.040, 275.000], ["M9", 113.040, 281.000], ["M9", 119.440, 269.000], ["M9", 119.440, 275.000], ["M9", 119.440, 281.000], ["M9", 157.840, 19.000], ["M9", 157.840, 25.000], ["M9", 157.840, 31.000], ["M9", 164.240, 19.000], ["M9", 164.240, 25.000], ["M9", 164.240, 31.000], ["M9", 157.840, 69.000], ["M9", 157.840, 75.000], ["M9", 157.840, 81.000], ["M9", 164.240, 69.000], ["M9", 164.240, 75.000], ["M9", 164.240, 81.000], ["M9", 157.840, 119.000], ["M9", 157.840, 125.000], ["M9", 157.840, 131.000], ["M9", 164.240, 119.000], ["M9", 164.240, 125.000], ["M9", 164.240, 131.000], ["M9", 157.840, 169.000], ["M9", 157.840, 175.000], ["M9", 157.840, 181.000], ["M9", 164.240, 169.000], ["M9", 164.240, 175.000], ["M9", 164.240, 181.000], ["M9", 157.840, 219.000], ["M9", 157.840, 225.000], ["M9", 157.840, 231.000], ["M9", 164.240, 219.000], ["M9", 164.240, 225.000], ["M9", 164.240, 231.000], ["M9", 157.840, 269.000], ["M9", 157.840, 275.000], ["M9", 157.840, 281.000], ["M9", 164.240, 269.000], ["M9", 164.240, 275.000], ["M9", 164.240, 281.000], ["M9", 209.040, 19.000], ["M9", 209.040, 25.000], ["M9", 209.040, 31.000], ["M9", 215.440, 19.000], ["M9", 215.440, 25.000], ["M9", 215.440, 31.000], ["M9", 209.040, 69.000], ["M9", 209.040, 75.000], ["M9", 209.040, 81.000], ["M9", 215.440, 69.000], ["M9", 215.440, 75.000], ["M9", 215.440, 81.000], ["M9", 209.040, 119.000], ["M9", 209.040, 125.000], ["M9", 209.040, 131.000], ["M9", 215.440, 119.000], ["M9", 215.440, 125.000], ["M9", 215.440, 131.000], ["M9", 209.040, 169.000], ["M9", 209.040, 175.000], ["M9", 209.040, 181.000], ["M9", 215.440, 169.000], ["M9", 215.440, 175.000], ["M9", 215.440, 181.000], ["M9", 209.040, 219.000], ["M9", 209.040, 225.000], ["M9", 209.040, 231.000], ["M9", 215.440, 219.000], ["M9", 215.440, 225.000], ["M9", 215.440, 231.000], ["M9", 209.040, 269.000], ["M9", 209.040, 275.000], ["M9", 209.040, 281.000], ["M9", 215.440, 269.000], ["M9", 215.440, 275.000], ["M9", 215.440, 281.000], ["M9", 260.240, 19.000], ["M9", 260.240, 25.000], ["M9", 260.240, 31.000], ["M9", 266.640, 19.000], ["M9", 266.640, 25.000], ["M9", 266.640, 31.000], ["M9", 260.240, 69.000], ["M9", 260.240, 75.000], ["M9", 260.240, 81.000], ["M9", 266.640, 69.000], ["M9", 266.640, 75.000], ["M9", 266.640, 81.000], ["M9", 260.240, 119.000], ["M9", 260.240, 125.000], ["M9", 260.240, 131.000], ["M9", 266.640, 119.000], ["M9", 266.640, 125.000], ["M9", 266.640, 131.000], ["M9", 260.240, 169.000], ["M9", 260.240, 175.000], ["M9", 260.240, 181.000], ["M9", 266.640, 169.000], ["M9", 266.640, 175.000], ["M9", 266.640, 181.000], ["M9", 260.240, 219.000], ["M9", 260.240, 225.000], ["M9", 260.240, 231.000], ["M9", 266.640, 219.000], ["M9", 266.640, 225.000], ["M9", 266.640, 231.000], ["M9", 260.240, 269.000], ["M9", 260.240, 275.000], ["M9", 260.240, 281.000], ["M9", 266.640, 269.000], ["M9", 266.640, 275.000], ["M9", 266.640, 281.000], ["M9", 305.040, 19.000], ["M9", 305.040, 25.000], ["M9", 305.040, 31.000], ["M9", 311.440, 19.000], ["M9", 311.440, 25.000], ["M9", 311.440, 31.000], ["M9", 317.840, 19.000], ["M9", 317.840, 25.000], ["M9", 317.840, 31.000], ["M9", 305.040, 69.000], ["M9", 305.040, 75.000], ["M9", 305.040, 81.000], ["M9", 311.440, 69.000], ["M9", 311.440, 75.000], ["M9", 311.440, 81.000], ["M9", 317.840, 69.000], ["M9", 317.840, 75.000], ["M9", 317.840, 81.000], ["M9", 305.040, 119.000], ["M9", 305.040, 125.000], ["M9", 305.040, 131.000], ["M9", 311.440, 119.000], ["M9", 311.440, 125.000], ["M9", 311.440, 131.000], ["M9", 317.840, 119.000], ["M9", 317.840, 125.000], ["M9", 317.840, 131.000], ["M9", 305.040, 169.000], ["M9", 305.040, 175.000], ["M9", 305.040, 181.000], ["M9", 311.440, 169.000], ["M9", 311.440, 175.000], ["M9", 311.440, 181.000], ["M9", 317.840, 169.000], ["M9", 317.840, 175.000], ["M9", 317.840, 181.000], ["M9", 305.040, 219.000], ["M9", 305.040, 225.000], ["M9", 305.040, 231.000], ["M9", 311.440, 219.000], ["M9", 311.440, 225.000], ["M9", 311.440, 231.000], ["M9", 317.840, 219.000], ["M9", 317.840, 225.000], ["M9", 317.840, 231.000], ["M9", 305.040, 269.000], ["M9", 305.040, 275.000], ["M9", 305.040, 281.000], ["M9", 311.440, 269.000], ["M9", 311.440, 275.000], ["M9", 311.440, 281.000], ["M9", 317.840, 269.000], ["M9", 317.840, 275.000], ["M9", 317.840, 281.000], ["M9", 356.240, 19.000], ["M9", 356.240, 25.000], ["M9", 356.240, 31.000], ["M9", 362.640, 19.000], ["M9", 362.640, 25.000], ["M9", 362.640, 31.000], ["M9", 369.040, 19.000], ["M9", 369.040, 25.000], ["M9", 369.040, 31.000], ["M9", 356.240, 69.000], ["M9", 356.240, 75.000], ["M9", 356.240, 81.000], ["M9", 362.640, 69.000], ["M9", 362.640, 75.000], ["M9", 362.640, 81.000], ["M9", 369.040, 69.000], ["M9", 369.040, 75.000], ["M9", 369.040, 81.000], ["M9", 356.240, 119.000], ["M9", 356.240, 125.000], ["M9", 356.240, 131.000], ["M9", 362.640, 119.000], ["M9", 362.640, 125.000], ["M9", 362.640, 131.000], ["M9", 369.040, 119.000], ["M9", 369.040, 125.000], ["M9", 369.040, 131.000], ["M9", 356.240, 169.000], ["M9", 356.240, 175.000], ["M9", 356.240, 181.000], ["M9", 362.640, 169.000], ["M9", 362.640, 175.000], ["M9", 362.640, 181.000], ["M9", 369.040, 169.000], ["M9", 369.040, 175.000], ["M9", 369.040, 181.000], ["M9", 356.240, 219.000], ["M9", 356.240, 225.000], ["M9", 356.240, 231.000], ["M9", 362.640, 219.000], ["M9", 362.640, 225.000], ["M9", 362.640, 231.000], ["M9", 369.040, 219.000], ["M9", 369.040, 225.000], ["M9", 369.040, 231.000], ["M9", 356.240, 269.000], ["M9", 356.240, 275.000], ["M9", 356.240, 281.000], ["M9", 362.640, 269.000], ["M9", 362.640, 275.000], ["M9", 362.640, 281.000], ["M9", 369.040, 269.000], ["M9", 369.040, 275.000], ["M9", 369.040, 281.000], ["M9", 407.440, 19.000], ["M9", 407.440, 25.000], ["M9", 407.440, 31.000], ["M9", 413.840, 19.000], ["M9", 413.840, 25.000], ["M9", 413.840, 31.000], ["M9", 420.240, 19.000], ["M9", 420.240, 25.000], ["M9", 420.240, 31.000], ["M9", 407.440, 69.000], ["M9", 407.440, 75.000], ["M9", 407.440, 81.000], ["M9", 413.840, 69.000], ["M9", 413.840, 75.000], ["M9", 413.840, 81.000], ["M9", 420.240, 69.000], ["M9", 420.240, 75.000], ["M9", 420.240, 81.000], ["M9", 407.440, 119.000], ["M9", 407.440, 125.000], ["M9", 407.440, 131.000], ["M9", 413.840, 119.000], ["M9", 413.840, 125.000], ["M9", 413.840, 131.000], ["M9", 420.240, 119.000], ["M9", 420.240, 125.000], ["M9", 420.240, 131.000], ["M9", 407.440, 169.000], ["M9", 407.440, 175.000], ["M9", 407.440, 181.000], ["M9", 413.840, 169.000], ["M9", 413.840, 175.000], ["M9", 413.840, 181.000], ["M9", 420.240, 169.000], ["M9", 420.240, 175.000], ["M9", 420.240, 181.000], ["M9", 407.440, 219.000], ["M9", 407.440, 225.000], ["M9", 407.440, 231.000], ["M9", 413.840, 219.000], ["M9", 413.840, 225.000], ["M9", 413.840, 231.000], ["M9", 420.240, 219.000], ["M9", 420.240, 225.000], ["M9", 420.240, 231.000], ["M9", 407.440, 269.000], ["M9", 407.440, 275.000], ["M9", 407.440, 281.000], ["M9", 413.840, 269.000], ["M9", 413.840, 275.000], ["M9", 413.840, 281.000], ["M9", 420.240, 269.000], ["M9", 420.240, 275.000], ["M9", 420.240, 281.000], ["M9", 458.640, 19.000], ["M9", 458.640, 25.000], ["M9", 458.640, 31.000], ["M9", 465.040, 19.000], ["M9", 465.040, 25.000], ["M9", 465.040, 31.000], ["M9", 458.640, 69.000], ["M9", 458.640, 75.000], ["M9", 458.640, 81.000], ["M9", 465.040, 69.000], ["M9", 465.040, 75.000], ["M9", 465.040, 81.000], ["M9", 458.640, 119.000], ["M9", 458.640, 125.000], ["M9", 458.640, 131.000], ["M9", 465.040, 119.000], ["M9", 465.040, 125.000], ["M9", 465.040, 131.000], ["M9", 458.640, 169.000], ["M9", 458.640, 175.000], ["M9", 458.640, 181.000], ["M9", 465.040, 169.000], ["M9", 465.040, 175.000], ["M9", 465.040, 181.000], ["M9", 458.640, 219.000], ["M9", 458.640, 225.000], ["M9", 458.640, 231.000], ["M9", 465.040, 219.000], ["M9", 465.040, 225.000], ["M9", 465.040, 231.000], ["M9", 458.640, 269.000], ["M9", 458.640, 275.000], ["M9", 458.640, 281.000], ["M9", 465.040, 269.000], ["M9", 465.040, 275.000], ["M9", 465.040, 281.000], ["M9", 509.840, 19.000], ["M9", 509.840, 25.000], ["M9", 509.840, 31.000], ["M9", 516.240, 19.000], ["M9", 516.240, 25.000], ["M9", 516.240, 31.000], ["M9", 509.840, 69.000], ["M9", 509.840, 75.000], ["M9", 509.840, 81.000], ["M9", 516.240, 69.000], ["M9", 516.240, 75.000], ["M9", 516.240, 81.000], ["M9", 509.840, 119.000], ["M9", 509.840, 125.000], ["M9", 509.840, 131.000], ["M9", 516.240, 119.000], ["M9", 516.240, 125.000], ["M9", 516.240, 131.000], ["M9", 509.840, 169.000], ["M9", 509.840, 175.000], ["M9", 509.840, 181.000], ["M9", 516.240, 169.000], ["M9", 516.240, 175.000], ["M9", 516.240, 181.000], ["M9", 509.840, 219.000], ["M9", 509.840, 225.000], ["M9", 509.840, 231.000], ["M9", 516.240, 219.000], ["M9", 516.240, 225.000], ["M9", 516.240, 231.000], ["M9", 509.840, 269.000], ["M9", 509.840, 275.000], ["M9", 509.840, 281.000], ["M9", 516.240, 269.000], ["M9", 516.240, 275.000], ["M9", 516.240, 281.000], ["M9", 554.640, 19.000], ["M9", 554.640, 25.000], ["M9", 554.640, 31.000], ["M9", 561.040, 19.000], ["M9", 561.040, 25.000], ["M9", 561.040, 31.000], ["M9", 567.440, 19.000], ["M9", 567.440, 25.000], ["M9", 567.440, 31.000], ["M9", 554.640, 69.000], ["M9", 554.640, 75.000], ["M9", 554.640, 81.000], ["M9", 561.040, 69.000], ["M9", 561.040, 75.000], ["M9", 561.040, 81.000], ["M9", 567.440, 69.000], ["M9", 567.440, 75.000], ["M9", 567.440, 81.000], ["M9", 554.640, 119.000], ["M9", 554.640, 125.000], ["M9", 554.640, 131.000], ["M9", 561.040, 119.000], ["M9", 561.040, 125.000], ["M9", 561.040, 131.000], ["M9", 567.440, 119.000], ["M9", 567.440, 125.000], ["M9", 567.440, 131.000], ["M9", 554.640, 169.000], ["M9", 554.640, 175.000], ["M9", 554.640, 181.000], ["M9", 561.040, 169.000], ["M9", 561.040, 175.000], ["M9", 561.040, 181.000], ["M9", 567.440, 169.000], ["M9", 567.440, 175.000], ["M9", 567.440, 181.000], ["M9", 554.640, 219.000], ["M9", 554.640, 225.000], ["M9", 554.640, 231.000], ["M9", 561.040, 219.000], ["M9", 561.040, 225.000], ["M9", 561.040, 231.000], ["M9", 567.440, 219.000], ["M9", 567.440, 225.000], ["M9", 567.440, 231.000], ["M9", 554.640, 269.000], ["M9", 554.640, 275.000], ["M9", 554.640, 281.000], ["M9", 561.040, 269.000], ["M9", 561.040, 275.000], ["M9", 561.040, 281.000], ["M9", 567.440, 269.000], ["M9", 567.440, 275.000], ["M9", 567.440, 281.000], ["M9", 605.840, 19.000], ["M9", 605.840, 25.000], ["M9", 605.840, 31.000], ["M9", 612.240, 19.000], ["M9", 612.240, 25.000], ["M9", 612.240, 31.000], ["M9", 618.640, 19.000], ["M9", 618.640, 25.000], ["M9", 618.640, 31.000], ["M9", 605.840, 69.000], ["M9", 605.840, 75.000], ["M9", 605.840, 81.000], ["M9", 612.240, 69.000], ["M9", 612.240, 75.000], ["M9", 612.240, 81.000], ["M9", 618.640, 69.000], ["M9", 618.640, 75.000], ["M9", 618.640, 81.000], ["M9", 605.840, 119.000], ["M9", 605.840, 125.000], ["M9", 605.840, 131.000], ["M9", 612.240, 119.000], ["M9", 612.240, 125.000], ["M9", 612.240, 131.000], ["M9", 618.640, 119.000], ["M9", 618.640, 125.000], ["M9", 618.640, 131.000], ["M9", 605.840, 169.000], ["M9", 605.840, 175.000], ["M9", 605.840, 181.000], ["M9", 612.240, 169.000], ["M9", 612.240, 175.000], ["M9", 612.240, 181.000], ["M9", 618.640, 169.000], ["M9", 618.640, 175.000], ["M9", 618.640, 181.000], ["M9", 605.840, 219.000], ["M9", 605.840, 225.000], ["M9", 605.840, 231.000], ["M9", 612.240, 219.000], ["M9", 612.240, 225.000], ["M9", 612.240, 231.000], ["M9", 618.640, 219.000], ["M9", 618.640, 225.000], ["M9", 618.640, 231.000], ["M9", 605.840, 269.000], ["M9", 605.840, 275.000], ["M9", 605.840, 281.000], ["M9", 612.240, 269.000], ["M9", 612.240, 275.000], ["M9", 612.240, 281.000], ["M9", 618.640, 269.000], ["M9", 618.640, 275.000], ["M9", 618.640, 281.000], ["M9", 657.040, 19.000], ["M9", 657.040, 25.000], ["M9", 657.040, 31.000], ["M9", 663.440, 19.000], ["M9", 663.440, 25.000], ["M9", 663.440, 31.000], ["M9", 669.840, 19.000], ["M9", 669.840, 25.000], ["M9", 669.840, 31.000], ["M9", 657.040, 69.000], ["M9", 657.040, 75.000], ["M9", 657.040, 81.000], ["M9", 663.440, 69.000], ["M9", 663.440, 75.000], ["M9", 663.440, 81.000], ["M9", 669.840, 69.000], ["M9", 669.840, 75.000], ["M9", 669.840, 81.000], ["M9", 657.040, 119.000], ["M9", 657.040, 125.000], ["M9", 657.040, 131.000], ["M9", 663.440, 119.000], ["M9", 663.440, 125.000], ["M9", 663.440, 131.000], ["M9", 669.840, 119.000], ["M9", 669.840, 125.000], ["M9", 669.840, 131.000], ["M9", 657.040, 169.000], ["M9", 657.040, 175.000], ["M9", 657.040, 181.000], ["M9", 663.440, 169.000], ["M9", 663.440, 175.000], ["M9", 663.440, 181.000], ["M9", 669.840, 169.000], ["M9", 669.840, 175.000], ["M9", 669.840, 181.000], ["M9", 657.040, 219.000], ["M9", 657.040, 225.000], ["M9", 657.040, 231.000], ["M9", 663.440, 219.000], ["M9", 663.440, 225.000], ["M9", 663.440, 231.000], ["M9", 669.840, 219.000], ["M9", 669.840, 225.000], ["M9", 669.840, 231.000], ["M9", 657.040, 269.000], ["M9", 657.040, 275.000], ["M9", 657.040, 281.000], ["M9", 663.440, 269.000], ["M9", 663.440, 275.000], ["M9", 663.440, 281.000], ["M9", 669.840, 269.000], ["M9", 669.840, 275.000], ["M9", 669.840, 281.000], ["M9", 708.240, 19.000], ["M9", 708.240, 25.000], ["M9", 708.240, 31.000], ["M9", 714.640, 19.000], ["M9", 714.640, 25.000], ["M9", 714.640, 31.000], ["M9", 708.240, 69.000], ["M9", 708.240, 75.000], ["M9", 708.240, 81.000], ["M9", 714.640, 69.000], ["M9", 714.640, 75.000], ["M9", 714.640, 81.000], ["M9", 708.240, 119.000], ["M9", 708.240, 125.000], ["M9", 708.240, 131.000], ["M9", 714.640, 119.000], ["M9", 714.640, 125.000], ["M9", 714.640, 131.000], ["M9", 708.240, 169.000], ["M9", 708.240, 175.000], ["M9", 708.240, 181.000], ["M9", 714.640, 169.000], ["M9", 714.640, 175.000], ["M9", 714.640, 181.000], ["M9", 708.240, 219.000], ["M9", 708.240, 225.000], ["M9", 708.240, 231.000], ["M9", 714.640, 219.000], ["M9", 714.640, 225.000], ["M9", 714.640, 231.000], ["M9", 708.240, 269.000], ["M9", 708.240, 275.000], ["M9", 708.240, 281.000], ["M9", 714.640, 269.000], ["M9", 714.640, 275.000], ["M9", 714.640, 281.000], ["M9", 759.440, 19.000], ["M9", 759.440, 25.000], ["M9", 759.440, 31.000], ["M9", 765.840, 19.000], ["M9", 765.840, 25.000], ["M9", 765.840, 31.000], ["M9", 759.440, 69.000], ["M9", 759.440, 75.000], ["M9", 759.440, 81.000], ["M9", 765.840, 69.000], ["M9", 765.840, 75.000], ["M9", 765.840, 81.000], ["M9", 759.440, 119.000], ["M9", 759.440, 125.000], ["M9", 759.440, 131.000], ["M9", 765.840, 119.000], ["M9", 765.840, 125.000], ["M9", 765.840, 131.000], ["M9", 759.440, 169.000], ["M9", 759.440, 175.000], ["M9", 759.440, 181.000], ["M9", 765.840, 169.000], ["M9", 765.840, 175.000], ["M9", 765.840, 181.000], ["M9", 759.440, 219.000], ["M9", 759.440, 225.000], ["M9", 759.440, 231.000], ["M9", 765.840, 219.000], ["M9", 765.840, 225.000], ["M9", 765.840, 231.000], ["M9", 759.440, 269.000], ["M9", 759.440, 275.000], ["M9", 759.440, 281.000], ["M9", 765.840, 269.000], ["M9", 765.840, 275.000], ["M9", 765.840, 281.000]]
+sources.VSS = [["M9", 33.040, 19.000], ["M9", 33.040, 25.000], ["M9", 33.040, 31.000], ["M9", 39.440, 19.000], ["M9", 39.440, 25.000], ["M9", 39.440, 31.000], ["M9", 33.040, 69.000], ["M9", 33.040, 75.000], ["M9", 33.040, 81.000], ["M9", 39.440, 69.000], ["M9", 39.440, 75.000], ["M9", 39.440, 81.000], ["M9", 33.040, 119.000], ["M9", 33.040, 125.000], ["M9", 33.040, 131.000], ["M9", 39.440, 119.000], ["M9", 39.440, 125.000], ["M9", 39.440, 131.000], ["M9", 33.040, 169.000], ["M9", 33.040, 175.000], ["M9", 33.040, 181.000], ["M9", 39.440, 169.000], ["M9", 39.440, 175.000], ["M9", 39.440, 181.000], ["M9", 33.040, 219.000], ["M9", 33.040, 225.000], ["M9", 33.040, 231.000], ["M9", 39.440, 219.000], ["M9", 39.440, 225.000], ["M9", 39.440, 231.000], ["M9", 33.040, 269.000], ["M9", 33.040, 275.000], ["M9", 33.040, 281.000], ["M9", 39.440, 269.000], ["M9", 39.440, 275.000], ["M9", 39.440, 281.000], ["M9", 84.240, 19.000], ["M9", 84.240, 25.000], ["M9", 84.240, 31.000], ["M9", 90.640, 19.000], ["M9", 90.640, 25.000], ["M9", 90.640, 31.000], ["M9", 84.240, 69.000], ["M9", 84.240, 75.000], ["M9", 84.240, 81.000], ["M9", 90.640, 69.000], ["M9", 90.640, 75.000], ["M9", 90.640, 81.000], ["M9", 84.240, 119.000], ["M9", 84.240, 125.000], ["M9", 84.240, 131.000], ["M9", 90.640, 119.000], ["M9", 90.640, 125.000], ["M9", 90.640, 131.000], ["M9", 84.240, 169.000], ["M9", 84.240, 175.000], ["M9", 84.240, 181.000], ["M9", 90.640, 169.000], ["M9", 90.640, 175.000], ["M9", 90.640, 181.000], ["M9", 84.240, 219.000], ["M9", 84.240, 225.000], ["M9", 84.240, 231.000], ["M9", 90.640, 219.000], ["M9", 90.640, 225.000], ["M9", 90.640, 231.000], ["M9", 84.240, 269.000], ["M9", 84.240, 275.000], ["M9", 84.240, 281.000], ["M9", 90.640, 269.000], ["M9", 90.640, 275.000], ["M9", 90.640, 281.000], ["M9", 135.440, 19.000], ["M9", 135.440, 25.000], ["M9", 135.440, 31.000], ["M9", 141.840, 19.000], ["M9", 141.840, 25.000], ["M9", 141.840, 31.000], ["M9", 135.440, 69.000], ["M9", 135.440, 75.000], ["M9", 135.440, 81.000], ["M9", 141.840, 69.000], ["M9", 141.840, 75.000], ["M9", 141.840, 81.000], ["M9", 135.440, 119.000], ["M9", 135.440, 125.000], ["M9", 135.440, 131.000], ["M9", 141.840, 119.000], ["M9", 141.840, 125.000], ["M9", 141.840, 131.000], ["M9", 135.440, 169.000], ["M9", 135.440, 175.000], ["M9", 135.440, 181.000], ["M9", 141.840, 169.000], ["M9", 141.840, 175.000], ["M9", 141.840, 181.000], ["M9", 135.440, 219.000], ["M9", 135.440, 225.000], ["M9", 135.440, 231.000], ["M9", 141.840, 219.000], ["M9", 141.840, 225.000], ["M9", 141.840, 231.000], ["M9", 135.440, 269.000], ["M9", 135.440, 275.000], ["M9", 135.440, 281.000], ["M9", 141.840, 269.000], ["M9", 141.840, 275.000], ["M9", 141.840, 281.000], ["M9", 180.240, 19.000], ["M9", 180.240, 25.000], ["M9", 180.240, 31.000], ["M9", 186.640, 19.000], ["M9", 186.640, 25.000], ["M9", 186.640, 31.000], ["M9", 193.040, 19.000], ["M9", 193.040, 25.000], ["M9", 193.040, 31.000], ["M9", 180.240, 69.000], ["M9", 180.240, 75.000], ["M9", 180.240, 81.000], ["M9", 186.640, 69.000], ["M9", 186.640, 75.000], ["M9", 186.640, 81.000], ["M9", 193.040, 69.000], ["M9", 193.040, 75.000], ["M9", 193.040, 81.000], ["M9", 180.240, 119.000], ["M9", 180.240, 125.000], ["M9", 180.240, 131.000], ["M9", 186.640, 119.000], ["M9", 186.640, 125.000], ["M9", 186.640, 131.000], ["M9", 193.040, 119.000], ["M9", 193.040, 125.000], ["M9", 193.040, 131.000], ["M9", 180.240, 169.000], ["M9", 180.240, 175.000], ["M9", 180.240, 181.000], ["M9", 186.640, 169.000], ["M9", 186.640, 175.000], ["M9", 186.640, 181.000], ["M9", 193.040, 169.000], ["M9", 193.040, 175.000], ["M9", 193.040, 181.000], ["M9", 180.240, 219.000], ["M9", 180.240, 225.000], ["M9", 180.240, 231.000], ["M9", 186.640, 219.000], ["M9", 186.640, 225.000], ["M9", 186.640, 231.000], ["M9", 193.040, 219.000], ["M9", 193.040, 225.000], ["M9", 193.040, 231.000], ["M9", 180.240, 269.000], ["M9", 180.240, 275.000], ["M9", 180.240, 281.000], ["M9", 186.640, 269.000], ["M9", 186.640, 275.000], ["M9", 186.640, 281.000], ["M9", 193.040, 269.000], ["M9", 193.040, 275.000], ["M9", 193.040, 281.000], ["M9", 231.440, 19.000], ["M9", 231.440, 25.000], ["M9", 231.440, 31.000], ["M9", 237.840, 19.000], ["M9", 237.840, 25.000], ["M9", 237.840, 31.000], ["M9", 244.240, 19.000], ["M9", 244.240, 25.000], ["M9", 244.240, 31.000], ["M9", 231.440, 69.000], ["M9", 231.440, 75.000], ["M9", 231.440, 81.000], ["M9", 237.840, 69.000], ["M9", 237.840, 75.000], ["M9", 237.840, 81.000], ["M9", 244.240, 69.000], ["M9", 244.240, 75.000], ["M9", 244.240, 81.000], ["M9", 231.440, 119.000], ["M9", 231.440, 125.000], ["M9", 231.440, 131.000], ["M9", 237.840, 119.000], ["M9", 237.840, 125.000], ["M9", 237.840, 131.000], ["M9", 244.240, 119.000], ["M9", 244.240, 125.000], ["M9", 244.240, 131.000], ["M9", 231.440, 169.000], ["M9", 231.440, 175.000], ["M9", 231.440, 181.000], ["M9", 237.840, 169.000], ["M9", 237.840, 175.000], ["M9", 237.840, 181.000], ["M9", 244.240, 169.000], ["M9", 244.240, 175.000], ["M9", 244.240, 181.000], ["M9", 231.440, 219.000], ["M9", 231.440, 225.000], ["M9", 231.440, 231.000], ["M9", 237.840, 219.000], ["M9", 237.840, 225.000], ["M9", 237.840, 231.000], ["M9", 244.240, 219.000], ["M9", 244.240, 225.000], ["M9", 244.240, 231.000], ["M9", 231.440, 269.000], ["M9", 231.440, 275.000], ["M9", 231.440, 281.000], ["M9", 237.840, 269.000], ["M9", 237.840, 275.000], ["M9", 237.840, 281.000], ["M9", 244.240, 269.000], ["M9", 244.240, 275.000], ["M9", 244.240, 281.000], ["M9", 282.640, 19.000], ["M9", 282.640, 25.000], ["M9", 282.640, 31.000], ["M9", 289.040, 19.000], ["M9", 289.040, 25.000], ["M9", 289.040, 31.000], ["M9", 295.440, 19.000], ["M9", 295.440, 25.000], ["M9", 295.440, 31.000], ["M9", 282.640, 69.000], ["M9", 282.640, 75.000], ["M9", 282.640, 81.000], ["M9", 289.040, 69.000], ["M9", 289.040, 75.000], ["M9", 289.040, 81.000], ["M9", 295.440, 69.000], ["M9", 295.440, 75.000], ["M9", 295.440, 81.000], ["M9", 282.640, 119.000], ["M9", 282.640, 125.000], ["M9", 282.640, 131.000], ["M9", 289.040, 119.000], ["M9", 289.040, 125.000], ["M9", 289.040, 131.000], ["M9", 295.440, 119.000], ["M9", 295.440, 125.000], ["M9", 295.440, 131.000], ["M9", 282.640, 169.000], ["M9", 282.640, 175.000], ["M9", 282.640, 181.000], ["M9", 289.040, 169.000], ["M9", 289.040, 175.000], ["M9", 289.040, 181.000], ["M9", 295.440, 169.000], ["M9", 295.440, 175.000], ["M9", 295.440, 181.000], ["M9", 282.640, 219.000], ["M9", 282.640, 225.000], ["M9", 282.640, 231.000], ["M9", 289.040, 219.000], ["M9", 289.040, 225.000], ["M9", 289.040, 231.000], ["M9", 295.440, 219.000], ["M9", 295.440, 225.000], ["M9", 295.440, 231.000], ["M9", 282.640, 269.000], ["M9", 282.640, 275.000], ["M9", 282.640, 281.000], ["M9", 289.040, 269.000], ["M9", 289.040, 275.000], ["M9", 289.040, 281.000], ["M9", 295.440, 269.000], ["M9", 295.440, 275.000], ["M9", 295.440, 281.000], ["M9", 333.840, 19.000], ["M9", 333.840, 25.000], ["M9", 333.840, 31.000], ["M9", 340.240, 19.000], ["M9", 340.240, 25.000], ["M9", 340.240, 31.000], ["M9", 333.840, 69.000], ["M9", 333.840, 75.000], ["M9", 333.840, 81.000], ["M9", 340.240, 69.000], ["M9", 340.240, 75.000], ["M9", 340.240, 81.000], ["M9", 333.840, 119.000], ["M9", 333.840, 125.000], ["M9", 333.840, 131.000], ["M9", 340.240, 119.000], ["M9", 340.240, 125.000], ["M9", 340.240, 131.000], ["M9", 333.840, 169.000], ["M9", 333.840, 175.000], ["M9", 333.840, 181.000], ["M9", 340.240, 169.000], ["M9", 340.240, 175.000], ["M9", 340.240, 181.000], ["M9", 333.840, 219.000], ["M9", 333.840, 225.000], ["M9", 333.840, 231.000], ["M9", 340.240, 219.000], ["M9", 340.240, 225.000], ["M9", 340.240, 231.000], ["M9", 333.840, 269.000], ["M9", 333.840, 275.000], ["M9", 333.840, 281.000], ["M9", 340.240, 269.000], ["M9", 340.240, 275.000], ["M9", 340.240, 281.000], ["M9", 385.040, 19.000], ["M9", 385.040, 25.000], ["M9", 385.040, 31.000], ["M9", 391.440, 19.000], ["M9", 391.440, 25.000], ["M9", 391.440, 31.000], ["M9", 385.040, 69.000], ["M9", 385.040, 75.000], ["M9", 385.040, 81.000], ["M9", 391.440, 69.000], ["M9", 391.440, 75.000], ["M9", 391.440, 81.000], ["M9", 385.040, 119.000], ["M9", 385.040, 125.000], ["M9", 385.040, 131.000], ["M9", 391.440, 119.000], ["M9", 391.440, 125.000], ["M9", 391.440, 131.000], ["M9", 385.040, 169.000], ["M9", 385.040, 175.000], ["M9", 385.040, 181.000], ["M9", 391.440, 169.000], ["M9", 391.440, 175.000], ["M9", 391.440, 181.000], ["M9", 385.040, 219.000], ["M9", 385.040, 225.000], ["M9", 385.040, 231.000], ["M9", 391.440, 219.000], ["M9", 391.440, 225.000], ["M9", 391.440, 231.000], ["M9", 385.040, 269.000], ["M9", 385.040, 275.000], ["M9", 385.040, 281.000], ["M9", 391.440, 269.000], ["M9", 391.440, 275.000], ["M9", 391.440, 281.000], ["M9", 429.840, 19.000], ["M9", 429.840, 25.000], ["M9", 429.840, 31.000], ["M9", 436.240, 19.000], ["M9", 436.240, 25.000], ["M9", 436.240, 31.000], ["M9", 442.640, 19.000], ["M9", 442.640, 25.000], ["M9", 442.640, 31.000], ["M9", 429.840, 69.000], ["M9", 429.840, 75.000], ["M9", 429.840, 81.000], ["M9", 436.240, 69.000], ["M9", 436.240, 75.000], ["M9", 436.240, 81.000], ["M9", 442.640, 69.000], ["M9", 442.640, 75.000], ["M9", 442.640, 81.000], ["M9", 429.840, 119.000], ["M9", 429.840, 125.000], ["M9", 429.840, 131.000], ["M9", 436.240, 119.000], ["M9", 436.240, 125.000], ["M9", 436.240, 131.000], ["M9", 442.640, 119.000], ["M9", 442.640, 125.000], ["M9", 442.640, 131.000], ["M9", 429.840, 169.000], ["M9", 429.840, 175.000], ["M9", 429.840, 181.000], ["M9", 436.240, 169.000], ["M9", 436.240, 175.000], ["M9", 436.240, 181.000], ["M9", 442.640, 169.000], ["M9", 442.640, 175.000], ["M9", 442.640, 181.000], ["M9", 429.840, 219.000], ["M9", 429.840, 225.000], ["M9", 429.840, 231.000], ["M9", 436.240, 219.000], ["M9", 436.240, 225.000], ["M9", 436.240, 231.000], ["M9", 442.640, 219.000], ["M9", 442.640, 225.000], ["M9", 442.640, 231.000], ["M9", 429.840, 269.000], ["M9", 429.840, 275.000], ["M9", 429.840, 281.000], ["M9", 436.240, 269.000], ["M9", 436.240, 275.000], ["M9", 436.240, 281.000], ["M9", 442.640, 269.000], ["M9", 442.640, 275.000], ["M9", 442.640, 281.000], ["M9", 481.040, 19.000], ["M9", 481.040, 25.000], ["M9", 481.040, 31.000], ["M9", 487.440, 19.000], ["M9", 487.440, 25.000], ["M9", 487.440, 31.000], ["M9", 493.840, 19.000], ["M9", 493.840, 25.000], ["M9", 493.840, 31.000], ["M9", 481.040, 69.000], ["M9", 481.040, 75.000], ["M9", 481.040, 81.000], ["M9", 487.440, 69.000], ["M9", 487.440, 75.000], ["M9", 487.440, 81.000], ["M9", 493.840, 69.000], ["M9", 493.840, 75.000], ["M9", 493.840, 81.000], ["M9", 481.040, 119.000], ["M9", 481.040, 125.000], ["M9", 481.040, 131.000], ["M9", 487.440, 119.000], ["M9", 487.440, 125.000], ["M9", 487.440, 131.000], ["M9", 493.840, 119.000], ["M9", 493.840, 125.000], ["M9", 493.840, 131.000], ["M9", 481.040, 169.000], ["M9", 481.040, 175.000], ["M9", 481.040, 181.000], ["M9", 487.440, 169.000], ["M9", 487.440, 175.000], ["M9", 487.440, 181.000], ["M9", 493.840, 169.000], ["M9", 493.840, 175.000], ["M9", 493.840, 181.000], ["M9", 481.040, 219.000], ["M9", 481.040, 225.000], ["M9", 481.040, 231.000], ["M9", 487.440, 219.000], ["M9", 487.440, 225.000], ["M9", 487.440, 231.000], ["M9", 493.840, 219.000], ["M9", 493.840, 225.000], ["M9", 493.840, 231.000], ["M9", 481.040, 269.000], ["M9", 481.040, 275.000], ["M9", 481.040, 281.000], ["M9", 487.440, 269.000], ["M9", 487.440, 275.000], ["M9", 487.440, 281.000], ["M9", 493.840, 269.000], ["M9", 493.840, 275.000], ["M9", 493.840, 281.000], ["M9", 532.240, 19.000], ["M9", 532.240, 25.000], ["M9", 532.240, 31.000], ["M9", 538.640, 19.000], ["M9", 538.640, 25.000], ["M9", 538.640, 31.000], ["M9", 545.040, 19.000], ["M9", 545.040, 25.000], ["M9", 545.040, 31.000], ["M9", 532.240, 69.000], ["M9", 532.240, 75.000], ["M9", 532.240, 81.000], ["M9", 538.640, 69.000], ["M9", 538.640, 75.000], ["M9", 538.640, 81.000], ["M9", 545.040, 69.000], ["M9", 545.040, 75.000], ["M9", 545.040, 81.000], ["M9", 532.240, 119.000], ["M9", 532.240, 125.000], ["M9", 532.240, 131.000], ["M9", 538.640, 119.000], ["M9", 538.640, 125.000], ["M9", 538.640, 131.000], ["M9", 545.040, 119.000], ["M9", 545.040, 125.000], ["M9", 545.040, 131.000], ["M9", 532.240, 169.000], ["M9", 532.240, 175.000], ["M9", 532.240, 181.000], ["M9", 538.640, 169.000], ["M9", 538.640, 175.000], ["M9", 538.640, 181.000], ["M9", 545.040, 169.000], ["M9", 545.040, 175.000], ["M9", 545.040, 181.000], ["M9", 532.240, 219.000], ["M9", 532.240, 225.000], ["M9", 532.240, 231.000], ["M9", 538.640, 219.000], ["M9", 538.640, 225.000], ["M9", 538.640, 231.000], ["M9", 545.040, 219.000], ["M9", 545.040, 225.000], ["M9", 545.040, 231.000], ["M9", 532.240, 269.000], ["M9", 532.240, 275.000], ["M9", 532.240, 281.000], ["M9", 538.640, 269.000], ["M9", 538.640, 275.000], ["M9", 538.640, 281.000], ["M9", 545.040, 269.000], ["M9", 545.040, 275.000], ["M9", 545.040, 281.000], ["M9", 583.440, 19.000], ["M9", 583.440, 25.000], ["M9", 583.440, 31.000], ["M9", 589.840, 19.000], ["M9", 589.840, 25.000], ["M9", 589.840, 31.000], ["M9", 583.440, 69.000], ["M9", 583.440, 75.000], ["M9", 583.440, 81.000], ["M9", 589.840, 69.000], ["M9", 589.840, 75.000], ["M9", 589.840, 81.000], ["M9", 583.440, 119.000], ["M9", 583.440, 125.000], ["M9", 583.440, 131.000], ["M9", 589.840, 119.000], ["M9", 589.840, 125.000], ["M9", 589.840, 131.000], ["M9", 583.440, 169.000], ["M9", 583.440, 175.000], ["M9", 583.440, 181.000], ["M9", 589.840, 169.000], ["M9", 589.840, 175.000], ["M9", 589.840, 181.000], ["M9", 583.440, 219.000], ["M9", 583.440, 225.000], ["M9", 583.440, 231.000], ["M9", 589.840, 219.000], ["M9", 589.840, 225.000], ["M9", 589.840, 231.000], ["M9", 583.440, 269.000], ["M9", 583.440, 275.000], ["M9", 583.440, 281.000], ["M9", 589.840, 269.000], ["M9", 589.840, 275.000], ["M9", 589.840, 281.000], ["M9", 634.640, 19.000], ["M9", 634.640, 25.000], ["M9", 634.640, 31.000], ["M9", 641.040, 19.000], ["M9", 641.040, 25.000], ["M9", 641.040, 31.000], ["M9", 634.640, 69.000], ["M9", 634.640, 75.000], ["M9", 634.640, 81.000], ["M9", 641.040, 69.000], ["M9", 641.040, 75.000], ["M9", 641.040, 81.000], ["M9", 634.640, 119.000], ["M9", 634.640, 125.000], ["M9", 634.640, 131.000], ["M9", 641.040, 119.000], ["M9", 641.040, 125.000], ["M9", 641.040, 131.000], ["M9", 634.640, 169.000], ["M9", 634.640, 175.000], ["M9", 634.640, 181.000], ["M9", 641.040, 169.000], ["M9", 641.040, 175.000], ["M9", 641.040, 181.000], ["M9", 634.640, 219.000], ["M9", 634.640, 225.000], ["M9", 634.640, 231.000], ["M9", 641.040, 219.000], ["M9", 641.040, 225.000], ["M9", 641.040, 231.000], ["M9", 634.640, 269.000], ["M9", 634.640, 275.000], ["M9", 634.640, 281.000], ["M9", 641.040, 269.000], ["M9", 641.040, 275.000], ["M9", 641.040, 281.000], ["M9", 685.840, 19.000], ["M9", 685.840, 25.000], ["M9", 685.840, 31.000], ["M9", 692.240, 19.000], ["M9", 692.240, 25.000], ["M9", 692.240, 31.000], ["M9", 685.840, 69.000], ["M9", 685.840, 75.000], ["M9", 685.840, 81.000], ["M9", 692.240, 69.000], ["M9", 692.240, 75.000], ["M9", 692.240, 81.000], ["M9", 685.840, 119.000], ["M9", 685.840, 125.000], ["M9", 685.840, 131.000], ["M9", 692.240, 119.000], ["M9", 692.240, 125.000], ["M9", 692.240, 131.000], ["M9", 685.840, 169.000], ["M9", 685.840, 175.000], ["M9", 685.840, 181.000], ["M9", 692.240, 169.000], ["M9", 692.240, 175.000], ["M9", 692.240, 181.000], ["M9", 685.840, 219.000], ["M9", 685.840, 225.000], ["M9", 685.840, 231.000], ["M9", 692.240, 219.000], ["M9", 692.240, 225.000], ["M9", 692.240, 231.000], ["M9", 685.840, 269.000], ["M9", 685.840, 275.000], ["M9", 685.840, 281.000], ["M9", 692.240, 269.000], ["M9", 692.240, 275.000], ["M9", 692.240, 281.000], ["M9", 730.640, 19.000], ["M9", 730.640, 25.000], ["M9", 730.640, 31.000], ["M9", 737.040, 19.000], ["M9", 737.040, 25.000], ["M9", 737.040, 31.000], ["M9", 743.440, 19.000], ["M9", 743.440, 25.000], ["M9", 743.440, 31.000], ["M9", 730.640, 69.000], ["M9", 730.640, 75.000], ["M9", 730.640, 81.000], ["M9", 737.040, 69.000], ["M9", 737.040, 75.000], ["M9", 737.040, 81.000], ["M9", 743.440, 69.000], ["M9", 743.440, 75.000], ["M9", 743.440, 81.000], ["M9", 730.640, 119.000], ["M9", 730.640, 125.000], ["M9", 730.640, 131.000], ["M9", 737.040, 119.000], ["M9", 737.040, 125.000], ["M9", 737.040, 131.000], ["M9", 743.440, 119.000], ["M9", 743.440, 125.000], ["M9", 743.440, 131.000], ["M9", 730.640, 169.000], ["M9", 730.640, 175.000], ["M9", 730.640, 181.000], ["M9", 737.040, 169.000], ["M9", 737.040, 175.000], ["M9", 737.040, 181.000], ["M9", 743.440, 169.000], ["M9", 743.440, 175.000], ["M9", 743.440, 181.000], ["M9", 730.640, 219.000], ["M9", 730.640, 225.000], ["M9", 730.640, 231.000], ["M9", 737.040, 219.000], ["M9", 737.040, 225.000], ["M9", 737.040, 231.000], ["M9", 743.440, 219.000], ["M9", 743.440, 225.000], ["M9", 743.440, 231.000], ["M9", 730.640, 269.000], ["M9", 730.640, 275.000], ["M9", 730.640, 281.000], ["M9", 737.040, 269.000], ["M9", 737.040, 275.000], ["M9", 737.040, 281.000], ["M9", 743.440, 269.000], ["M9", 743.440, 275.000], ["M9", 743.440, 281.000]]
 
 # ring and core domains
 [[crossing]]

@@ -1,11 +1,12 @@
 # dedup_top power grid: rails, straps up to M9, engines joined at their M6 pins
 #
-# The supply comes from bumps on the M9 straps, bump_pitch apart along each
-# rail. M8 and M9 run at half the bump pitch so that every bump lands on a
-# strap of its net.
+# The supply comes from bump pads on the M9 straps (flow/dedup_top/bumps.py).
+# M8 and M9 carry no signals, so they run a dense mesh of straps just under
+# the layers' 2 um width limit: the four engines draw about 1.2 A a rail
+# over 0.24 mm2, and straps of 1.6 um at 25 um dropped 7.4% there.
 
-set bump_pitch 50.0
-set top_pitch [expr {$bump_pitch / 2}]
+set top_pitch 6.4
+set top_width 1.92
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -19,8 +20,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $top_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $top_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing [expr {$top_pitch / 2 - $top_width}] -pitch $top_pitch -offset 1.04
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing [expr {$top_pitch / 2 - $top_width}] -pitch $top_pitch -offset 1.04
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,0 +1,198 @@
+Static IR drop of the top grid
+==============================
+
+The top's sign-off run on ``f90043c`` reads 25.48% on VDD and 22.50% on
+VSS, against 2.25% for the top's share. We looked at where that figure
+comes from, and then measured the top grid ourselves with
+``scripts/ir_grid.py`` (``make -f scripts/ir.mk ir-top``). The 25% is
+an artefact of the sign-off command's drop solver. The grid still misses
+its share by about three times, though, with each engine's current
+drawn where the engine really draws it.
+
+The grid reaches every engine pin
+---------------------------------
+
+In the run's own copy of the final DEF, every one of the 25 M6 pins of
+each net of each engine carries an M6-M7 via array under every M7 strap
+of its net that crosses it. That is 34 or 35 straps per pin, depending
+on where the strap pattern falls on the engine.
+
+.. list-table:: M6-M7 via arrays on the engines' pins
+   :header-rows: 1
+
+   * - Engine
+     - VDD
+     - VSS
+   * - ``u_engine_0`` (N), ``u_engine_1`` (FS)
+     - 850 (25 x 34), 28 cuts each
+     - 875 (25 x 35), 28 cuts each
+   * - ``u_engine_2`` (FN), ``u_engine_3`` (S)
+     - 875 (25 x 35), 25 of them with 24 cuts
+     - 850 (25 x 34), 28 cuts each
+
+Where the sign-off solver draws an engine's current
+---------------------------------------------------
+
+The solver's voltage file gives each engine one point, at the engine's
+centre in x and on a pin row in y::
+
+    u_engine_2,VDD,M1,577.7190,241.7370,0.521628
+    u_engine_0,VDD,M1,192.5910,241.7370,0.527816
+
+Its current file shows the whole 0.3086 A of an engine entering the top
+grid at 25 M6 nodes, one on each pin row at the engine's centre x. Such
+a node has no via, only the pin's two neighbouring segments, whose
+currents both flow into it::
+
+    M6,185.7840,241.7370,M6,192.5910,241.7370,4.002e-03
+    M6,192.5910,241.7370,M6,196.5840,241.7370,5.625e-03
+
+The currents into those 25 nodes add up to 0.30864 A for each engine
+and each net, and the rows near the middle of the engine carry 9.4 to
+20.1 mA each. In the engine's own run the same current enters its pins
+through 3475 M5-M6 vias spread along every pin (0.30864 A in all), so
+the top run piles the load of a whole engine on a few um of its pins.
+
+Our own check
+-------------
+
+The check reads the top's special nets from the run's DEF (every strap,
+follow-pin rail and via of each net) and adds the engines' M6 pins from
+their LEF. It feeds the net at the 96 bump points of
+``signoff/dedup_top.toml`` and solves the resistive network directly
+(scipy). Each engine's current is drawn at its pins, shared as the
+engine's own run drew it through each M5-M6 via, and scaled to the
+power that the top run gives the engine (216.046 mW, all of the run's
+macro power split over the four engines). Each spine cell draws its own
+power from ``power/instances.tsv`` at its place on the rail of its net.
+Wire resistances are the kit's ``setRC.tcl`` values for M1 to M7 and
+V1 to V8. M8 and M9 have none there, so the extraction rules' values at
+minimum width are used (0.338 and 0.356 ohm/sq). The engine's own drop is
+taken per rail from its run's voltage files and checked against its
+``report.json``. A run takes about 20 s.
+
+.. list-table:: Top grid, ``f90043c`` (limits 2.25% top, 0.75% engine, 3% sum)
+   :header-rows: 1
+
+   * - Rail
+     - Top, worst
+     - Worst place
+     - Engine
+     - Sum
+     - Current
+   * - VDD
+     - 7.37%
+     - ``u_engine_0`` pin, (73.608, 295.737)
+     - 0.38%
+     - 7.75%
+     - 1.3107 A
+   * - VSS
+     - 6.42%
+     - ``u_engine_0`` pin, (70.576, 295.353)
+     - 0.69%
+     - 7.11%
+     - 1.3107 A
+
+The worst pins are those of the north engines near the die's north
+edge, 35.5 um from the last row of bumps. With the sign-off command's
+0.401 ohm/sq for M8 and M9 the top figures are 8.07% and 7.01%.
+
+Agreement with the sign-off solver
+----------------------------------
+
+With ``--lump-blocks`` the check draws each engine's current at one
+point tied to the engine's pins at its centre x, as the sign-off solver
+does. With the sign-off command's resistances (M8 and M9 at 0.401
+ohm/sq) it then gives these drops at the engines, in mV.
+
+.. list-table:: Lumped engines, own solve against the sign-off run
+   :header-rows: 1
+
+   * - Engine
+     - VDD own
+     - VDD sign-off
+     - VSS own
+     - VSS sign-off
+   * - ``u_engine_0``
+     - 170.1
+     - 172.2
+     - 145.8
+     - 136.8
+   * - ``u_engine_1``
+     - 164.9
+     - 172.7
+     - 140.3
+     - 132.9
+   * - ``u_engine_2``
+     - 175.9
+     - 178.4
+     - 165.1
+     - 157.5
+   * - ``u_engine_3``
+     - 171.1
+     - 178.3
+     - 159.6
+     - 153.5
+
+The worst rail figures are 25.13% against 25.48% (VDD) and 23.59%
+against 22.50% (VSS). Over the 70,341 spine instances the two solves
+correlate at 0.998 (VDD) and 0.999 (VSS), with a mean difference of
+-5.1 mV and +3.3 mV and at most 11.9 mV.
+
+Failing inputs and what-ifs
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - VDD top
+     - VSS top
+     - Result
+   * - Engines at zero power (spine only)
+     - 2.11%
+     - 1.91%
+     - pass
+   * - Same, M8 straps removed from the DEF
+     - n/a
+     - n/a
+     - error: 82,788 loads not connected to any bump
+   * - Whole design, M8 straps removed
+     - n/a
+     - n/a
+     - error, as above
+   * - Missing engine run folder
+     - n/a
+     - n/a
+     - error: no such file
+   * - Bump row at y = 175 um removed
+     - 7.48%
+     - 6.48%
+     - fail
+   * - Bumps on every M9 strap, 50 um apart
+     - 4.90%
+     - 4.34%
+     - fail
+   * - Bumps on every other strap, 25 um apart
+     - 5.60%
+     - 5.99%
+     - fail
+   * - Bumps on every strap, 25 um apart
+     - 3.61%
+     - 3.79%
+     - fail
+
+More bumps alone do not bring the top within 2.25%. On VDD the worst
+M9 point is already 44 mV down, of the 52 mV at the worst pin, so the
+straps above M6 need more metal (M8 and M9 are 1.6 um wide, of the 2.0 um
+that the kit allows, and 25 um apart).
+
+Not checked
+-----------
+
+The spine-only case could not be compared with the sign-off command.
+It refuses ``macro_mw.dedup_engine = 0.0`` ("must be a macro of the
+layout, with a power above zero"). The engine's grid was not solved by
+the check. Current drawn through each engine's pins ignores any current
+that flows between its pins through the engine's own grid, and bumps
+are single points on their strap.
