@@ -87,7 +87,8 @@
       "+test=both_resets",
       "+test=handshake_sweep",
       "+test=directed",
-      "+test=staging"
+      "+test=staging",
+      "+test=timing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -126,6 +126,25 @@ module dedup_tb;
     ring_in_reset <= ring_sync2;
   end
 
+  // cycle trace
+  // Each descriptor's cycle, counted from the first beat of its batch, is
+  // folded into a signature with the descriptor. Job IDs are left out,
+  // because they follow the seed.
+  bit        trace_on = 0;
+  longint    trace_start = -1;
+  longint    trace_last;
+  int        trace_count;
+  bit [63:0] trace_signature;
+
+  function automatic void trace_note(bit [127:0] word);
+    bit [63:0] offset = 64'(core_cycle - trace_start);
+    trace_signature = (trace_signature ^ offset) * 64'h0000_0100_0000_01B3;
+    trace_signature = (trace_signature ^ {word[63:16], 16'd0}) * 64'h0000_0100_0000_01B3;
+    trace_signature = (trace_signature ^ 64'(word[69:64])) * 64'h0000_0100_0000_01B3;
+    trace_last = offset;
+    trace_count++;
+  endfunction
+
   // ingress driver
   job_record tid_jobs [4][$];
   bit        ingress_run = 0;
@@ -187,6 +206,7 @@ module dedup_tb;
     core_reset_seen = core_in_reset;
 
     if (beat_active && s_axis_tready === 1'b1 && !core_in_reset) begin
+      if (trace_on && trace_start < 0) trace_start = core_cycle;
       job = tid_jobs[beat_tid][0];
       if (job.sent_bytes == 0) job.state = JOB_SENDING;
       job.sent_bytes += beat_bytes;
@@ -256,6 +276,7 @@ module dedup_tb;
         end
         if (m_axis_tready) begin
           sb.check(m_axis_tdata, core_cycle);
+          if (trace_on) trace_note(m_axis_tdata);
           descriptors_accepted++;
           if (m_axis_tdata[44]) hits_accepted++;
           last_descriptor_cycle = core_cycle;
@@ -648,6 +669,7 @@ module dedup_tb;
     bit [47:0] replies [$];
     longint tid_total [4] = '{0, 0, 0, 0};
     int lightest;
+    string tid_order = "turn";
 
     bring_up();
     configure(SEED_DEFAULT, MASK_DEFAULT);
@@ -677,7 +699,9 @@ module dedup_tb;
     $display("workload: %0d bytes in %0d chunks, %0.1f bytes a chunk", total, chunk_count, real'(total) / chunk_count);
 
     for (int e = 0; e < 4; e++) packets.push_back(packet(OP_READ, 0, e + 1, REG_BYTES, 0));
-    ingress_round_robin = 1;
+    void'($value$plusargs("tid_order=%s", tid_order));
+    if (tid_order != "turn" && tid_order != "random") fail({"unknown tid_order ", tid_order});
+    ingress_round_robin = (tid_order == "turn");
     ingress_run = 1;
     core_cycles(2000);
     engine_start_cycle = core_cycle;
@@ -925,6 +949,72 @@ module dedup_tb;
     wait_idle();
     check_counters();
     $display("staging: %0d descriptors, %0d hits", sb.descriptors, sb.hits);
+  endtask
+
+  // cycle-exact batches
+  // Each batch is timed against the trace recorded from the RTL, so a change
+  // that moves one descriptor by one cycle is seen. The contents come from a
+  // generator of their own, the egress never stalls and the ring is quiet,
+  // so nothing in a batch depends on the ring clock's phase. The signatures
+  // were recorded with +trace_record, which prints them and skips the check.
+  random_source trace_rng;
+
+  task automatic trace_batch(int batch, int jobs, int max_length, int repeat_percent, bit [63:0] expected);
+    random_source shared = rng;
+    byte unsigned data [$];
+    byte unsigned earlier [$][$];
+    core_cycles(1000);
+    rng = trace_rng;
+    for (int j = 0; j < jobs; j++) begin
+      data.delete();
+      if (earlier.size() > 0 && rng.chance(repeat_percent)) begin
+        data = earlier[rng.range(0, earlier.size() - 1)];
+      end else begin
+        random_bytes(rng.range(1, max_length), data);
+        earlier.push_back(data);
+      end
+      queue_job(j % 4, data);
+    end
+    rng = shared;
+
+    trace_start = -1;
+    trace_count = 0;
+    trace_signature = 64'hCBF2_9CE4_8422_2325;
+    trace_on = 1;
+    wait_idle();
+    trace_on = 0;
+    $display("trace batch %0d: %0d descriptors, last at cycle %0d, signature %016h", batch, trace_count,
+             trace_last, trace_signature);
+    if (trace_signature != expected && !$test$plusargs("trace_record")) begin
+      fail($sformatf("trace batch %0d signature %016h, recorded %016h", batch, trace_signature, expected));
+    end
+  endtask
+
+  task automatic test_timing();
+    trace_rng = new(64'd7919);
+    bring_up();
+    configure(32'h6A09_E667, 32'hFE00_0000);
+    ingress_round_robin = 1;
+    ingress_run = 1;
+    trace_batch(0, 64, 9000, 25, 64'h9B13_770F_ECD6_2E9F);
+    trace_batch(1, 400, 300, 30, 64'hE96B_861B_A65B_628E);
+    check_counters();
+
+    pulse_core_reset(16);
+    recover_core(0);
+    configure(32'h6A09_E667, 32'hFE00_0000);
+    enable_ingress();
+    trace_batch(2, 64, 9000, 25, 64'h1B48_D3A4_A35A_D3AC);
+    check_counters();
+
+    // many short jobs from a fresh start, for the order of the lookups
+    pulse_core_reset(16);
+    recover_core(0);
+    configure(32'h6A09_E667, 32'hFE00_0000);
+    enable_ingress();
+    trace_rng = new(64'd7919);
+    trace_batch(3, 1500, 200, 30, 64'hE8FA_C362_C9B6_BE70);
+    check_counters();
   endtask
 
   // ring registers
@@ -1452,6 +1542,7 @@ module dedup_tb;
       "handshake_sweep": test_handshake_sweep();
       "directed": test_directed();
       "staging": test_staging();
+      "timing": test_timing();
       default: fail({"unknown test ", test_name});
     endcase
 
