@@ -46,7 +46,11 @@ The job DMA sits to the west and the encoder to the east. The ingress,
 the ring input, both clocks, both resets and the test inputs have their
 pins on the west edge. The egress, the ring output and the scan outputs
 are on the east edge. The block routes signals up to M7. M8 and M9 carry
-its power grid, and the chip feeds it at bump pads on the M9 straps.
+its power grid, and the chip feeds it at bump pads on the M9 straps: 16 um
+pads, 50 um apart on each net, with VDD and VSS alternating 25 um apart
+along each row, at the places that ``flow/dedup_top/bumps.py`` prints from
+the final DEF. The block's own static drop was measured with its current
+drawn at those pads (``make ir-top``).
 
 Clocks
 ------

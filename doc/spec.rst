@@ -286,7 +286,18 @@ and on a track of the top in all four orientations.
 
 The IR-drop limit of 3% a rail is shared as 0.75% for the engine and 2.25%
 for the top, because their drops add. The top's supply is modelled as bump
-pads on the M9 straps, 50 um apart on each net.
+pads on the M9 straps. Each pad is 16 um square and 50 um from the next pad
+of its net in both directions, and VDD and VSS pads alternate 25 um apart
+along each row. A pad joins every M9 strap of its net under it. M8 and M9
+carry only the grid, as 1.92 um straps at a pitch of 6.4 um for each pair
+of VDD and VSS, just under the layers' 2 um width limit. The four engines
+draw about 1.2 A a rail over 0.24 mm2, and a first grid of 1.6 um straps
+every 25 um dropped 7.4% (``runs/ir_top.rst``).
+
+Inside each SRAM the M4 supply rails start 24 nm past the end of the signal
+pins on the same rows. The engine grid leaves out any M4-M5 via whose M4
+would come within 40 nm of such a pin, since the router's wire into the pin
+would break the M4 line-end rule (``runs/drc_m4_line_ends.rst``).
 
 Clocking and reset
 ------------------
