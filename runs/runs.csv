@@ -34,3 +34,7 @@ final,dedup_top,15.6,,9.9,0,0,,,32be1a3,setup margin 10 ps at global routes and 
 signoff-slack,dedup_top,5.8,,9.7,,,,,32be1a3,signoff --only slack,electrical on the row above
 final,dedup_top,18.1,,9.9,0,0,,,7ccc405,routed repair closes every end below the margin
 signoff-slack,dedup_top,6.4,,9.7,,,,,7ccc405,signoff --only slack,electrical on the row above
+final,dedup_top,12.0,,6.3,0,0,,,63b4bb4,M8/M9 straps 1.92 um at 6.4 um pair pitch; bump pads
+signoff-pir,dedup_top,15.7,,7.3,,,,,63b4bb4,signoff --only power,ir,slack,electrical; engines drew no power since the engine's run was of the older GDS
+ir-own,dedup_top,,,,,,,,63b4bb4,make ir-top with each engine at 216.046 mW: top 1.71% VDD 1.79% VSS; lumped mode 10.7% and 9.3%
+flat,dedup_top,0.6,0.0,7.5,,,,,63b4bb4,boundary out +12.5/+42.4 in +72.1/+61.8; boundary skew 2.6 ps
