@@ -196,3 +196,43 @@ layout, with a power above zero"). The engine's grid was not solved by
 the check. Current drawn through each engine's pins ignores any current
 that flows between its pins through the engine's own grid, and bumps
 are single points on their strap.
+
+The grid after the fix
+----------------------
+
+On ``63b4bb4`` M8 and M9 run 1.92 um straps at a pair pitch of 6.4 um,
+and each bump is a 16 um pad fed at every M9 strap of its net under it,
+at its centre row and 6 um above and below (``flow/dedup_top/bumps.py``,
+720 feed points on VDD and 666 on VSS). The power table came from
+``signoff run signoff/dedup_top.toml --only power,ir,slack,electrical``
+on that layout. That run gave the engines no power, because the engine's
+own run was of its older GDS, so each engine was set to the 216.046 mW of
+the ``f90043c`` run in a scratch copy of the run's ``report.json``.
+
+.. list-table:: Top grid, ``63b4bb4``
+   :header-rows: 1
+
+   * - Rail
+     - Top
+     - Worst place
+     - Engine
+     - Sum
+     - Lumped mode
+   * - VDD
+     - 1.71%
+     - ``u_engine_2`` M6 pin, (731.802, 306.537)
+     - 0.38%
+     - 2.09%
+     - 10.72%
+   * - VSS
+     - 1.79%
+     - ``u_engine_0`` M6 pin, (70.576, 306.153)
+     - 0.69%
+     - 2.48%
+     - 9.29%
+
+Both rails are within the top's 2.25% and the 3% in all. The lumped mode,
+which draws the engines' current as the sign-off solver does, still reads
+over 9%, so the sign-off item is expected to stay open for the tool's
+reason. The sign-off command's own reading on this grid, with the engines'
+power, was not taken.
