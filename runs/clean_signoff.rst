@@ -6,11 +6,16 @@ PNR_CPUS=0-7`` was started at 14:21 on a new work tree of ``63b4bb4`` with an
 empty ``build/``. Synthesis and the layout of both levels took 6 minutes
 from there.
 
-ENGINE_RESULT
+The engine's whole run ended in ``SIGNOFF PASS`` (27 checks passed, lock
+not applicable outside the project's shared folder), in 28 minutes at
+``-j 10``: setup +4.4 ps, hold +13.0 ps, DRC on 107 of 532 windows, IR
+drop within its share. The excerpt is ``runs/signoff_dedup_engine.txt``.
+Its recorded figures equal those of ``runs/signoff.csv``. The top's whole
+run followed at 14:50.
 
-The top's whole sign-off was not reached, so the top is not signed off on
-this layout, and the project's own checks of ``make signoff`` were not run
-in this work tree either. They were run one by one on the same commit in
+The top's whole run had not ended when this record was written, so the
+top is not signed off on this layout, and the project's own checks of
+``make signoff`` had not run in this work tree either. They were run one by one on the same commit in
 the main work tree, whose layout is built from the same scripts:
 
 .. list-table::

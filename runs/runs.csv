@@ -38,3 +38,4 @@ final,dedup_top,12.0,,6.3,0,0,,,63b4bb4,M8/M9 straps 1.92 um at 6.4 um pair pitc
 signoff-pir,dedup_top,15.7,,7.3,,,,,63b4bb4,signoff --only power,ir,slack,electrical; engines drew no power since the engine's run was of the older GDS
 ir-own,dedup_top,,,,,,,,63b4bb4,make ir-top with each engine at 216.046 mW: top 1.71% VDD 1.79% VSS; lumped mode 10.7% and 9.3%
 flat,dedup_top,0.6,0.0,7.5,,,,,63b4bb4,boundary out +12.5/+42.4 in +72.1/+61.8; boundary skew 2.6 ps
+signoff,dedup_engine,4.4,,13.0,,0,50629,89191,63b4bb4,whole sign-off PASS from a clean checkout (make signoff); 28 min at -j 10
