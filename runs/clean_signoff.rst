@@ -13,28 +13,18 @@ drop within its share. The excerpt is ``runs/signoff_dedup_engine.txt``.
 Its recorded figures equal those of ``runs/signoff.csv``. The top's whole
 run followed at 14:50.
 
-The top's whole run had not ended when this record was written, so the
-top is not signed off on this layout, and the project's own checks of
-``make signoff`` had not run in this work tree either. They were run one by one on the same commit in
-the main work tree, whose layout is built from the same scripts:
+The top's whole run followed and ended in ``SIGNOFF OPEN`` (27 checks
+passed, ``ir`` open on the pending row of the tool), setup +15.7 ps and
+hold +7.3 ps, DRC passing on 500 of 2,496 windows. The command's drop
+solver read 10.23% VDD and 8.81% VSS. Then the project's own checks ran
+and passed: ``ir-top`` 1.715% VDD and 1.787% VSS at the top, the reset
+check, scan shift of both levels (12 and 57 chains), flat timing (+0.6 ps,
++7.5 ps), the SLVT share (3.9%), both floorplans and the flow reports.
+``make signoff`` exited 0 after 85 minutes (14:21 to 15:46), with
+``--record``; its ``runs/signoff.csv`` is the committed one.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - ``make scan-shift-engine scan-shift-top``
-     - pass: 12 chains and 57 chains, 28 s in all
-   * - ``make flat-timing``
-     - pass: +0.6 ps setup at SS, +7.5 ps hold at FF, boundary skew 2.6 ps
-   * - ``make ir-top``
-     - pass with the engines at 216.046 mW each: 1.71% VDD, 1.79% VSS at
-       the top (``runs/ir_top.rst``)
-   * - ``signoff ... --only power,ir,slack,electrical`` (top)
-     - pass, setup +15.7 ps, hold +7.3 ps; its ``ir`` passed only because
-       the engine's run was of the older GDS, so the engines drew no power
-   * - ``scripts/m4_tip_gaps.py`` on the top's GDS
-     - 0 gaps (212 on ``f90043c``)
-
-``make ci`` was not timed end to end in this session. CI's last full run
-took 2,358 s, before the scan shift of the top (19 s) joined it.
+The bench of ``63b4bb4`` is the one before the ``timing`` run
+(``81f236e``), whose bench and mutant checks were run with ``--only`` at
+both levels (``runs/bench_mutants.rst``). ``make ci`` was not timed end to
+end in this session. CI's last full run took 2,358 s, before the scan
+shift of the top (19 s) joined it.

@@ -39,3 +39,4 @@ signoff-pir,dedup_top,15.7,,7.3,,,,,63b4bb4,signoff --only power,ir,slack,electr
 ir-own,dedup_top,,,,,,,,63b4bb4,make ir-top with each engine at 216.046 mW: top 1.71% VDD 1.79% VSS; lumped mode 10.7% and 9.3%
 flat,dedup_top,0.6,0.0,7.5,,,,,63b4bb4,boundary out +12.5/+42.4 in +72.1/+61.8; boundary skew 2.6 ps
 signoff,dedup_engine,4.4,,13.0,,0,50629,89191,63b4bb4,whole sign-off PASS from a clean checkout (make signoff); 28 min at -j 10
+signoff,dedup_top,15.7,,7.3,,0,239160,51088,63b4bb4,whole sign-off OPEN from a clean checkout: 27 passed; ir open (tool) 10.23% VDD 8.81% VSS; own ir-top 1.715%/1.787%

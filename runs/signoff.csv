@@ -22,16 +22,16 @@ dedup_top,bench_bytes_per_cycle,29.308
 dedup_top,bench_cycles,28683
 dedup_top,bench_steady_end_ns,16062
 dedup_top,bench_steady_start_ns,2352
-dedup_top,cell_area_um2,10860.4
+dedup_top,cell_area_um2,10887.4
 dedup_top,core_area_um2,239164
 dedup_top,die_area_um2,239164
 dedup_top,excepted_endpoints,422
 dedup_top,exceptions,18
-dedup_top,hold_slack_ns,0.009692
+dedup_top,hold_slack_ns,0.007269
 dedup_top,max_delays_ns,17.0337
 dedup_top,period_ns,0.6779
-dedup_top,power_mw,917.485
-dedup_top,setup_slack_ns,0.002091
+dedup_top,power_mw,917.396
+dedup_top,setup_slack_ns,0.015682
 dedup_top,synth_cells,51088
 dedup_top,timed_endpoints,61546
-dedup_top,wire_length_um,801009
+dedup_top,wire_length_um,809898
