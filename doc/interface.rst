@@ -189,6 +189,40 @@ engine takes. A write that reaches the core while a job is starting can
 apply to that job or to the next, so software changes them between jobs. After a write of a new ``SEED``, the engine rebuilds its
 table in 256 cycles between jobs, and holds its stream back meanwhile.
 
+Normalized chunking
+~~~~~~~~~~~~~~~~~~~
+
+The ECO design (``make eco``) adds a second, looser mask that applies
+once a chunk has passed a normal size. Two engine registers hold it,
+``NORMAL`` at 0x07 and ``MASK2`` at 0x08. The rule above becomes::
+
+   h = ((h << 1) + gear[b]) mod 2^32
+   n = n + 1
+   M = MASK2 if n > NORMAL else MASK
+   the chunk ends after b if (n >= 128 and (h & M) == 0)
+                         or n == 2048
+                         or b is the job's last byte
+
+The byte that brings the chunk to exactly ``NORMAL`` bytes is still tested
+against ``MASK``, and every later byte against ``MASK2``. The 128-byte
+minimum and the 2048-byte maximum hold whatever the two registers say, so
+with ``NORMAL`` below 128 every byte that may end a chunk is tested against
+``MASK2``, and with ``NORMAL`` at 2047 only the clamp can follow it.
+``NORMAL`` is 12 bits wide, and every value from 2048 to 4095 leaves
+``MASK2`` unused. The reset value of ``NORMAL`` is 2048, so after a reset
+the ECO design cuts exactly the chunks of the frozen design, whatever
+``MASK2`` holds. For example, ``MASK`` = 0xFFE00000 (11 bits),
+``MASK2`` = 0xFE000000 (7 bits) and ``NORMAL`` = 640 give about the mean
+chunk length of the default ``MASK`` alone (some 640 bytes), but about
+three chunks in four then end between 641 and 1,000 bytes, where the
+default mask alone spreads them from 128 to 2,048.
+
+``NORMAL`` and ``MASK2`` are delivered to the core with ``SEED`` and
+``MASK``, and all four are taken at a job's first word, so a write during a
+job changes neither that job nor the chunk in progress. The next job that
+the engine takes uses the new values. As for ``MASK``, a write that reaches
+the core while a job is starting can apply to that job or to the next.
+
 Digests and the index
 ---------------------
 
@@ -398,11 +432,18 @@ two ``ring_clk`` cycles after ``ring_rst_n`` rises.
      - RO
      - 0
      - Job bytes taken by this engine.
-   * - 0x07, 0x08
-     - spare
-     - RO
-     - 0
-     - Kept for later use.
+   * - 0x07
+     - ``NORMAL``
+     - RW
+     - 0x00000800
+     - ECO design: bits 11:0, normal chunk size in bytes. Bits 31:12 read
+       0 and ignore writes. Frozen design: spare, reads 0.
+   * - 0x08
+     - ``MASK2``
+     - RW
+     - 0xFE000000
+     - ECO design: boundary mask past the normal size. Frozen design:
+       spare, reads 0.
 
 Counters are 32 bits and wrap. They are copied to the ring domain
 continuously, and a read returns a value at most 16 ``ring_clk`` cycles

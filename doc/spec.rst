@@ -86,6 +86,33 @@ delivered seed differs from the one the tables were built from. It waits
 until no job is inside the chunker, and holds ``strm_ready`` low for the
 256 cycles.
 
+Normalized chunking (ECO)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO adds the second mask of ``interface.rst`` to the engine master, so
+all four engines get it, and it leaves the outline, pins and top database
+as frozen. The ring node gets ``NORMAL`` (12 bits) and ``MASK2`` (32 bits)
+at the spare addresses, and the configuration link grows from 64 to 108
+bits, so both travel with ``SEED`` and ``MASK``. The hash stage tests
+every lane against both masks, latched at the job's first word like
+``MASK``, and registers a second match bit a lane.
+
+Lane *k* adds the chunk's byte number ``n + k + 1``, which passes the normal
+size when ``n >= NORMAL - k``. The eight thresholds ``t_k = max(NORMAL - k,
+0)`` are registered at the job's first word, one stage ahead of the loop, so
+the loop compares ``n`` against a register instead of computing anything.
+Lane *k* now fires if ``n >= 127 - k`` and the match bit that
+``n >= t_k`` selects is set, or if ``n == 2047 - k``. The loop thus gains a
+12-bit compare against a register beside its constant compare and a 2:1
+select in front of the priority select, which is what its 100 ps of
+reserve was kept for. With ``NORMAL`` at its reset value of 2048 every
+``t_k`` is above any length, the first match bit is always selected, and
+the chunks are the frozen design's.
+
+The change adds about 270 flip-flops (44 ring registers, 44 bits of held
+copy and 44 of core copy in the link, 32 for the latched ``MASK2``, 96 for
+the thresholds and 8 match bits) and the logic of eight 32-bit mask tests.
+
 Staging
 ~~~~~~~
 

@@ -58,6 +58,7 @@ xcheck:
 
 include scripts/scan.mk
 include scripts/ir.mk
+include scripts/eco.mk
 
 # equivalence of each level's last netlist with the RTL
 # The latest stage found is taken. Its netlist counts only if the content
