@@ -236,3 +236,25 @@ which draws the engines' current as the sign-off solver does, still reads
 over 9%, so the sign-off item is expected to stay open for the tool's
 reason. The sign-off command's own reading on this grid, with the engines'
 power, was not taken.
+
+Sign-off 1.6d
+-------------
+
+The sign-off command was updated to 1.6d, and its ``ir`` item was run again
+alone on the same database (``signoff run signoff/dedup_top.toml --only ir``,
+layout of ``63b4bb4``, 930 s). It now passes:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 930 s
+     drop/VDD  0.67 % (at most 2.25), 4.69 mV at clkbuf_leaf_558_core_clk (181.818, 155.25)
+     drop/VSS  0.65386 % (at most 2.25), 4.58 mV at clkbuf_2_0_0_core_clk (190.998, 153.9)
+     note: static, with ideal supplies: VDD at the 720 points of power.sources; VSS at the 666 points of power.sources
+
+Its worst points are now spine clock buffers, not the engines' centres, so
+the solver no longer ties each engine's current to one node. The tool's row
+was removed from ``signoff/pending``. Our own check reads more (1.71% and
+1.79% at engine pins, 2.09% and 2.48% with the engine's own drop), since
+it draws each engine's current at its pins; it stays in ``make signoff``
+for the split of the 3% between the levels, which the command does not
+judge.
