@@ -6,24 +6,28 @@
 set corner $::env(FLAT_CORNER)
 source flow/common.tcl
 
+# The ECO's run names its own engine and output folders.
+set engine_dir [expr {[info exists ::env(FLAT_ENGINE_DIR)] ? $::env(FLAT_ENGINE_DIR) : "build/dedup_engine"}]
+set flat_dir [expr {[info exists ::env(FLAT_DIR)] ? $::env(FLAT_DIR) : "build/flat"}]
+
 # netlists: the engine is read as a module, not as its abstract
-read_verilog build/dedup_engine/final/final.v
+read_verilog $engine_dir/final/final.v
 read_verilog build/dedup_top/final/final.v
 link_design -hier dedup_top
 
-file mkdir build/flat/reports
+file mkdir $flat_dir/reports
 
 # parasitics of each level, the engines under their instance paths
 read_spef build/dedup_top/final/final.spef
 set engines {u_engine_0 u_engine_1 u_engine_2 u_engine_3}
 foreach engine $engines {
-  read_spef -path $engine build/dedup_engine/final/final.spef
+  read_spef -path $engine $engine_dir/final/final.spef
 }
-report_parasitic_annotation -report_unannotated > build/flat/reports/annotation_$corner.rpt
+report_parasitic_annotation -report_unannotated > $flat_dir/reports/annotation_$corner.rpt
 
 # Drivers without parasitics may only be outputs that drive nothing.
 set loaded {}
-set handle [open build/flat/reports/annotation_$corner.rpt]
+set handle [open $flat_dir/reports/annotation_$corner.rpt]
 foreach line [split [read $handle] "\n"] {
   set line [string trim $line]
   if {$line eq "" || [string match "Found *" $line]} continue
@@ -42,12 +46,12 @@ if {[llength $loaded]} {
 # The ports count from the register that the top alone takes
 # (flow/port_reference.tcl), not from a mean that the engines' registers
 # would move.
-source build/flat/reference_$corner.tcl
+source $flat_dir/reference_$corner.tcl
 set ::clock_tree_built 1
 read_sdc constraints/dedup_top.func.sdc
 set_propagated_clock [all_clocks]
 
-set reports build/flat/reports
+set reports $flat_dir/reports
 set side [dict get {SS max FF min} $corner]
 set name [dict get {SS setup FF hold} $corner]
 report_worst_slack -$side -digits 1 > $reports/$name.rpt

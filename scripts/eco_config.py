@@ -60,7 +60,8 @@ def top_config():
     text = replace(text, 'lef = "build/dedup_engine/views/dedup_engine.lef"',
                    'lef = "build/dedup_engine_eco/views/dedup_engine.lef"')
     text = replace(text, 'gds = "build/dedup_engine/final/final.gds"',
-                   'gds = "build/dedup_engine_eco/final/final.gds"')
+                   'gds = "build/dedup_engine_eco/final/final.gds"\n'
+                   'report = "build/signoff/dedup_engine_eco/report.json"')
     text = text.replace("build/dedup_engine/views/dedup_engine_", "build/dedup_engine_eco/views/dedup_engine_")
     text = re.sub(r'model = \["tb/models/', f'model = ["{SRC}tb/models/', text)
     text += pathlib.Path("eco/dedup_top_eco.toml").read_text()

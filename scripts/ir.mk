@@ -2,6 +2,7 @@
 
 IR_TOP_RUN ?= build/signoff/dedup_top
 IR_ENGINE_RUN ?= build/signoff/dedup_engine
+IR_ENGINE_LEF ?= build/dedup_engine/views/dedup_engine.lef
 
 .PHONY: ir-top
 
@@ -10,5 +11,5 @@ IR_ENGINE_RUN ?= build/signoff/dedup_engine
 ir-top:
 	python3 scripts/ir_grid.py --def $(IR_TOP_RUN)/layout/final.def --config signoff/dedup_top.toml \
 	  --run $(IR_TOP_RUN) --limits signoff/dedup_top.limits.toml \
-	  --block dedup_engine=build/dedup_engine/views/dedup_engine.lef,$(IR_ENGINE_RUN),signoff/dedup_engine.limits.toml \
+	  --block dedup_engine=$(IR_ENGINE_LEF),$(IR_ENGINE_RUN),signoff/dedup_engine.limits.toml \
 	  --platform $(FLOW_HOME)/platforms/asap7 --supply 0.7

@@ -47,18 +47,20 @@ check-floorplan: $(ENGINE)/place.odb
 	  --scan-report $(ENGINE)/reports/scan_chains.json
 
 # four-state reset check of the top from an unknown start
-XCHECK_BUILD := build/xcheck
+XCHECK_BUILD ?= build/xcheck
+XCHECK_FILES ?= tb/xcheck.f
 SIM_TIMEOUT ?= 600
 
 xcheck:
 	@mkdir -p $(XCHECK_BUILD)
-	timeout $(SIM_TIMEOUT) $(call sim_run,tb/xcheck.f,xcheck_tb,1) > $(XCHECK_BUILD)/sim.log 2>&1 \
+	timeout $(SIM_TIMEOUT) $(call sim_run,$(XCHECK_FILES),xcheck_tb,1) > $(XCHECK_BUILD)/sim.log 2>&1 \
 	  || { tail -30 $(XCHECK_BUILD)/sim.log; exit 1; }
 	grep 'xcheck: pass' $(XCHECK_BUILD)/sim.log
 
 include scripts/scan.mk
 include scripts/ir.mk
 include scripts/eco.mk
+include scripts/eco_top.mk
 
 # equivalence of each level's last netlist with the RTL
 # The latest stage found is taken. Its netlist counts only if the content
@@ -135,7 +137,7 @@ check-vt:
 	python3 scripts/check_vt.py build/dedup_engine/final/final.v build/dedup_top/final/final.v
 
 # whole sign-off of every level from a clean build, then the project's own checks
-.PHONY: signoff handoff
+.PHONY: signoff handoff handoff-frozen handoff-eco
 signoff:
 	$(MAKE) final-engine views-engine final-top
 	status=0; \
@@ -146,24 +148,14 @@ signoff:
 	done; \
 	exit $$status
 
-# hand-off views of both levels
+# hand-off views of the frozen design and of the ECO
 HANDOFF := build/handoff
-handoff: final-engine views-engine final-top views-top spef-engine spef-top
-	mkdir -p $(HANDOFF)
-	cp build/dedup_top/views/dedup_top.lef $(HANDOFF)/dedup_top.lef
-	for corner in slow typical fast; do \
-	  cp build/dedup_top/views/dedup_top_$$corner.lib $(HANDOFF)/dedup_top_$$corner.lib || exit 1; \
-	done
-	cp build/dedup_top/final/final.gds $(HANDOFF)/dedup_top.gds
-	cp build/dedup_engine/final/final.gds $(HANDOFF)/dedup_engine.gds
-	cp build/dedup_engine/views/dedup_engine.lef $(HANDOFF)/dedup_engine.lef
-	for corner in slow typical fast; do \
-	  cp build/dedup_engine/views/dedup_engine_$$corner.lib $(HANDOFF)/dedup_engine_$$corner.lib || exit 1; \
-	done
-	cp build/dedup_top/final/final.v $(HANDOFF)/dedup_top.v
-	cp build/dedup_engine/final/final.v $(HANDOFF)/dedup_engine.v
-	cp build/dedup_top/final/final.spef $(HANDOFF)/dedup_top.spef
-	cp build/dedup_engine/final/final.spef $(HANDOFF)/dedup_engine.spef
-	cp constraints/dedup_top.func.sdc constraints/dedup_top.shift.sdc $(HANDOFF)/
-	cp constraints/dedup_engine.func.sdc constraints/dedup_engine.shift.sdc $(HANDOFF)/
-	cp doc/engine_budgets.rst $(HANDOFF)/
+handoff: handoff-frozen handoff-eco
+
+handoff-frozen: final-engine views-engine final-top views-top spef-engine spef-top flat-timing
+	python3 scripts/handoff.py --out $(HANDOFF)/frozen --engine $(ENGINE) --engine-views $(ENGINE)/views \
+	  --top $(TOP) --top-views $(TOP)/views --top-gds $(TOP)/final/final.gds --flat build/flat
+
+handoff-eco: eco-build views-top-eco spef-engine_eco spef-top flat-timing-eco
+	python3 scripts/handoff.py --out $(HANDOFF)/eco --engine $(ECO_ENGINE) --engine-views $(ECO_ENGINE)/views \
+	  --top $(TOP) --top-views $(ECO_TOP)/views --top-gds $(ECO_TOP)/final/final.gds --flat build/flat_eco

@@ -31,6 +31,7 @@ model = ["build/eco/src/tb/models/fakeram_256x128.sv"]
 name = "dedup_engine"
 lef = "build/dedup_engine_eco/views/dedup_engine.lef"
 gds = "build/dedup_engine_eco/final/final.gds"
+report = "build/signoff/dedup_engine_eco/report.json"
 lib = { slow = "build/dedup_engine_eco/views/dedup_engine_slow.lib", typical = "build/dedup_engine_eco/views/dedup_engine_typical.lib", fast = "build/dedup_engine_eco/views/dedup_engine_fast.lib" }
 
 [[mode]]

@@ -16,7 +16,8 @@ set_propagated_clock [all_clocks]
 set_layout_rc
 top_extract $platform/rcx_patterns.rules
 
-set views build/dedup_top/views
+# The ECO's views, with the ECO engine's, go to a folder of their own.
+set views [expr {[info exists ::env(TOP_VIEWS_DIR)] ? $::env(TOP_VIEWS_DIR) : "build/dedup_top/views"}]
 file mkdir $views
 write_timing_model -library_name dedup_top_$view_corner -cell_name dedup_top \
   $views/dedup_top_$view_corner.lib
