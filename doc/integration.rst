@@ -9,9 +9,16 @@ to place it, feed it and time it.
 Hand-off views
 --------------
 
-``make handoff`` writes the views under ``build/handoff/``. Each timing
-view is written in a session with one corner loaded, from the functional
-constraints without port drivers.
+``make handoff`` writes two sets of views, one of the frozen design under
+``build/handoff/frozen/`` and one of the design with the normalized-chunking
+ECO under ``build/handoff/eco/``. Both hold the same files, and
+``MANIFEST.sha256`` in each lists them with their checksums. The ECO set
+differs only in the engine (its GDS, abstract, timing views, netlist and
+parasitics), in the top GDS, into which the ECO engine is merged, in the
+top's timing views, which are written with the ECO engine's, and in the
+flat timing reports. The top's database, netlist and parasitics are the
+frozen ones in both. Each timing view is written in a session with one
+corner loaded, from the functional constraints without port drivers.
 
 .. list-table::
    :header-rows: 1
@@ -19,25 +26,23 @@ constraints without port drivers.
    * - View
      - File
    * - Top GDS, engines merged
-     - ``dedup_top.gds``
-   * - Top abstract
-     - ``dedup_top.lef``
-   * - Top timing views, slow, typical and fast
-     - ``dedup_top_{slow,typical,fast}.lib``
+     - ``gds/dedup_top.gds``
    * - Engine GDS
-     - ``dedup_engine.gds``
-   * - Engine abstract
-     - ``dedup_engine.lef``
-   * - Engine timing views, slow, typical and fast
-     - ``dedup_engine_{slow,typical,fast}.lib``
+     - ``gds/dedup_engine.gds``
+   * - Abstracts
+     - ``lef/dedup_top.lef``, ``lef/dedup_engine.lef``
+   * - Timing views, slow, typical and fast
+     - ``lib/dedup_top_{slow,typical,fast}.lib``, and the same for the engine
    * - Netlists after routing
-     - ``dedup_top.v``, ``dedup_engine.v``
+     - ``netlist/dedup_top.v``, ``netlist/dedup_engine.v``
    * - Parasitics (one set of extraction rules serves every corner)
-     - ``dedup_top.spef``, ``dedup_engine.spef``
-   * - Constraints
-     - ``dedup_top.func.sdc``, ``dedup_top.shift.sdc`` and the engine's
-   * - Engine port budgets
-     - ``engine_budgets.rst``
+     - ``spef/dedup_top.spef``, ``spef/dedup_engine.spef``
+   * - Constraints by mode
+     - ``sdc/dedup_top.{func,shift}.sdc``, ``sdc/dedup_engine.{func,shift}.sdc``
+   * - Engine port budgets, register map, these notes
+     - ``doc/engine_budgets.rst``, ``doc/interface.rst``, ``doc/integration.rst``
+   * - Flat timing of the top with the engines' netlists and parasitics
+     - ``flat_timing/*.rpt``
 
 Placement in the chip
 ---------------------
@@ -49,8 +54,15 @@ are on the east edge. The block routes signals up to M7. M8 and M9 carry
 its power grid, and the chip feeds it at bump pads on the M9 straps: 16 um
 pads, 50 um apart on each net, with VDD and VSS alternating 25 um apart
 along each row, at the places that ``flow/dedup_top/bumps.py`` prints from
-the final DEF. The block's own static drop was measured with its current
-drawn at those pads (``make ir-top``).
+the final DEF.
+
+The static drop limit of 3% of the supply is shared between the levels:
+2.25% for the top's grid, from the bumps to the engines' pins and the
+spine's cells, and 0.75% inside each engine. The chip's grid above the
+bumps is not counted in either. The sign-off command reads 0.67% (VDD) and
+0.65% (VSS) at the top (``runs/ir_top.rst``), and our own check, which draws
+each engine's current at its pins, reads 1.71% and 1.79% at the top and
+2.09% and 2.48% with the engine's own drop (``make ir-top``, same run).
 
 Clocks
 ------
@@ -94,4 +106,36 @@ Scan is full, with 57 chains: 12 for each engine (11 on ``core_clk``, one
 on ``ring_clk``) and 9 of the top's own (8 and 1). Each chain holds at most
 2,000 flops, all of one clock. The scan flops have only an inverted
 output, so every flop inverts the shifted data. The chain order is in the
-scan report of each level's placement.
+scan report of each level's placement. The chains run from
+``scan_in[i]`` to ``scan_out[i]``, shift on the rising edge with
+``scan_en`` and ``test_mode`` at 1, and are flushed end to end on the
+final netlists by ``make scan-shift-engine scan-shift-top`` (and
+``make scan-shift-eco`` for the ECO netlist). The ECO's new flip-flops are
+scan flops, appended to existing engine chains, so the chain count and the
+ports stay as frozen.
+
+Ring registers
+--------------
+
+The register map is in ``interface.rst``. The ECO turns the engine's two
+spare addresses into registers and leaves every other address as frozen.
+
+.. list-table:: Engine registers
+   :header-rows: 1
+
+   * - Address
+     - Frozen design
+     - ECO design
+   * - 0x00 to 0x06
+     - ``ID``, ``STATUS``, ``SEED``, ``MASK``, ``CHUNKS``, ``HITS``, ``BYTES``
+     - unchanged
+   * - 0x07
+     - spare, reads 0
+     - ``NORMAL``, RW, reset 0x00000800
+   * - 0x08
+     - spare, reads 0
+     - ``MASK2``, RW, reset 0xFE000000
+
+With both at their reset values the ECO design cuts exactly the frozen
+design's chunks, so software written for the frozen design runs unchanged.
+

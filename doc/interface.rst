@@ -209,19 +209,27 @@ minimum and the 2048-byte maximum hold whatever the two registers say, so
 with ``NORMAL`` below 128 every byte that may end a chunk is tested against
 ``MASK2``, and with ``NORMAL`` at 2047 only the clamp can follow it.
 ``NORMAL`` is 12 bits wide, and every value from 2048 to 4095 leaves
-``MASK2`` unused. The reset value of ``NORMAL`` is 2048, so after a reset
-the ECO design cuts exactly the chunks of the frozen design, whatever
-``MASK2`` holds. For example, ``MASK`` = 0xFFE00000 (11 bits),
-``MASK2`` = 0xFE000000 (7 bits) and ``NORMAL`` = 640 give about the mean
-chunk length of the default ``MASK`` alone (some 640 bytes), but about
-three chunks in four then end between 641 and 1,000 bytes, where the
-default mask alone spreads them from 128 to 2,048.
+``MASK2`` unused. The reset value of ``NORMAL`` is 2048, so after both
+resets the ECO design cuts exactly the chunks of the frozen design,
+whatever ``MASK2`` holds. A ring reset alone returns the registers to
+their reset values but, as for ``MASK``, leaves the core with the values
+it last received. Software can tell the ECO design from the frozen one by
+``NORMAL``, which reads 0x800 after a ring reset where the frozen design
+reads 0. For example, ``MASK`` = 0xFFE00000 (11 bits), ``MASK2`` =
+0xFE000000 (7 bits) and ``NORMAL`` = 640 give a mean chunk length of about
+680 bytes, close to the default ``MASK`` alone (about 640), but about three
+chunks in four then end between 641 and 1,000 bytes, where the default
+mask alone spreads them from 128 to 2,048.
 
 ``NORMAL`` and ``MASK2`` are delivered to the core with ``SEED`` and
 ``MASK``, and all four are taken at a job's first word, so a write during a
 job changes neither that job nor the chunk in progress. The next job that
 the engine takes uses the new values. As for ``MASK``, a write that reaches
 the core while a job is starting can apply to that job or to the next.
+Such a write can also split one delivery: the gear table is rebuilt for a
+new ``SEED`` only between jobs, so the job can start on the old table with
+the new ``MASK``, ``NORMAL`` and ``MASK2``. Software therefore changes all
+four between jobs.
 
 Digests and the index
 ---------------------

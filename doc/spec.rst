@@ -105,9 +105,11 @@ Lane *k* now fires if ``n >= 127 - k`` and the match bit that
 ``n >= t_k`` selects is set, or if ``n == 2047 - k``. The loop thus gains a
 12-bit compare against a register beside its constant compare and a 2:1
 select in front of the priority select, which is what its 100 ps of
-reserve was kept for. With ``NORMAL`` at its reset value of 2048 every
-``t_k`` is above any length, the first match bit is always selected, and
-the chunks are the frozen design's.
+reserve was kept for. With ``NORMAL`` at its reset value of 2048, ``t_k`` is
+2048 - k, so lane *k* can select the second match bit only when its byte
+would be past the 2048-byte clamp of an earlier lane (``n`` = 2045 and lane
+3, say). The clamp ends the chunk first, and the chunks are the frozen
+design's.
 
 The change adds about 270 flip-flops (44 ring registers, 44 bits of held
 copy and 44 of core copy in the link, 32 for the latched ``MASK2``, 96 for

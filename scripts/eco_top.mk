@@ -59,3 +59,7 @@ scan-shift-eco:
 
 xcheck-eco: $(ECO_SRC)/rtl/engine.f
 	$(MAKE) xcheck XCHECK_BUILD=build/xcheck_eco XCHECK_FILES=$(ECO_SRC)/tb/xcheck.f
+
+.PHONY: check-vt-eco
+check-vt-eco:
+	python3 scripts/check_vt.py $(ECO_ENGINE)/final/final.v build/dedup_top/final/final.v

@@ -136,14 +136,33 @@ flat-timing: spef-engine spef-top
 check-vt:
 	python3 scripts/check_vt.py build/dedup_engine/final/final.v build/dedup_top/final/final.v
 
-# whole sign-off of every level from a clean build, then the project's own checks
-.PHONY: signoff handoff handoff-frozen handoff-eco
+# whole sign-off of every level from a clean build, the ECO included, then
+# the project's own checks. The ECO engine's run comes before the top with
+# it, whose levels check reads that run's report.
+OWN_CHECKS := ir-top xcheck scan-shift-engine scan-shift-top flat-timing check-vt check-floorplan \
+              check-floorplan-top check-flow
+ECO_CHECKS := ir-top-eco xcheck-eco scan-shift-eco flat-timing-eco check-vt-eco check-eco-loop
+
+.PHONY: signoff eco
 signoff:
-	$(MAKE) final-engine views-engine final-top
+	$(MAKE) final-engine views-engine final-top eco-build
 	status=0; \
-	signoff run signoff/dedup_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/dedup_engine || status=1; \
-	signoff run signoff/dedup_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/dedup_top || status=1; \
-	for check in ir-top xcheck scan-shift-engine scan-shift-top flat-timing check-vt check-floorplan check-floorplan-top check-flow; do \
+	for config in dedup_engine dedup_top dedup_engine_eco dedup_top_eco; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$config || status=1; \
+	done; \
+	for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# the ECO alone, on the frozen databases
+eco:
+	$(MAKE) eco-build
+	status=0; \
+	for config in dedup_engine_eco dedup_top_eco; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$config || status=1; \
+	done; \
+	for check in $(ECO_CHECKS); do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
