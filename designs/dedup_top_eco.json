@@ -81,7 +81,7 @@
       "+test=backpressure",
       "+test=shapes",
       "+test=dedup",
-      "+test=ring",
+      "+test=ring,normal",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",

@@ -4,7 +4,7 @@
     "+test=backpressure",
     "+test=shapes",
     "+test=dedup",
-    "+test=ring",
+    "+test=ring,normal",
     "+test=core_reset",
     "+test=ring_reset",
     "+test=both_resets",

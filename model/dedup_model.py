@@ -11,6 +11,9 @@ MIN_CHUNK = 128
 MAX_CHUNK = 2048
 SEED_DEFAULT = 0x243F6A88
 MASK_DEFAULT = 0xFF800000
+NORMAL_DEFAULT = 2048
+NORMAL_BITS = 0xFFF
+MASK2_DEFAULT = 0xFE000000
 GEAR_ZERO_START = 0x9E3779B9
 
 SHARDS = 4
@@ -37,12 +40,14 @@ def gear_table(seed):
     return table
 
 
-def chunk_job(data, seed=SEED_DEFAULT, mask=MASK_DEFAULT, gear=None):
+def chunk_job(data, seed=SEED_DEFAULT, mask=MASK_DEFAULT, gear=None,
+              normal=NORMAL_DEFAULT, mask2=MASK2_DEFAULT):
     """Return the chunks of one job as (offset, length, final) tuples."""
     if not 1 <= len(data) <= 65536:
         raise ValueError("a job holds 1 to 65536 bytes")
     if gear is None:
         gear = gear_table(seed)
+    normal &= NORMAL_BITS
     chunks = []
     h = 0
     n = 0
@@ -51,9 +56,10 @@ def chunk_job(data, seed=SEED_DEFAULT, mask=MASK_DEFAULT, gear=None):
     for position, byte in enumerate(data):
         h = ((h << 1) + gear[byte]) & 0xFFFFFFFF
         n += 1
+        current = mask2 if n > normal else mask
         if position == last:
             chunks.append((start, n, True))
-        elif (n >= MIN_CHUNK and (h & mask) == 0) or n == MAX_CHUNK:
+        elif (n >= MIN_CHUNK and (h & current) == 0) or n == MAX_CHUNK:
             chunks.append((start, n, False))
             start = position + 1
             n = 0
@@ -184,7 +190,7 @@ def unpack_descriptor(word):
     }
 
 
-def expected_chunks(jobs, seed, mask):
+def expected_chunks(jobs, seed, mask, normal=NORMAL_DEFAULT, mask2=MASK2_DEFAULT):
     """Map job ID to {offset: (length, final, digest)} for a list of (job_id, bytes)."""
     gear = gear_table(seed)
     table = {}
@@ -192,20 +198,20 @@ def expected_chunks(jobs, seed, mask):
         if job_id in table:
             raise ValueError("job ID %d used twice" % job_id)
         chunks = {}
-        for offset, length, final in chunk_job(data, seed, mask, gear):
+        for offset, length, final in chunk_job(data, seed, mask, gear, normal, mask2):
             chunks[offset] = (length, final, digest(data[offset:offset + length]))
         table[job_id] = chunks
     return table
 
 
-def canonical_descriptors(jobs, seed, mask, index=None):
+def canonical_descriptors(jobs, seed, mask, index=None, normal=NORMAL_DEFAULT, mask2=MASK2_DEFAULT):
     """Descriptors with the index served in job order, then offset order."""
     if index is None:
         index = Index()
     gear = gear_table(seed)
     result = []
     for job_id, data in jobs:
-        for offset, length, final in chunk_job(data, seed, mask, gear):
+        for offset, length, final in chunk_job(data, seed, mask, gear, normal, mask2):
             value = digest(data[offset:offset + length])
             hit, ref = index.lookup(value)
             result.append((value, pack_descriptor(job_id, offset, length, final, hit, ref)))

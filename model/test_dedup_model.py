@@ -2,6 +2,7 @@
 
 import os
 import random
+import statistics
 import sys
 import unittest
 
@@ -54,6 +55,90 @@ class ChunkTest(unittest.TestCase):
         zeros = [0] * 256
         self.assertEqual(model.chunk_job(bytes(256), mask=0, gear=zeros),
                          [(0, 128, False), (128, 128, True)])
+
+
+class NormalTest(unittest.TestCase):
+    # Gear word b << 20 again: MASK 0x00F00000 needs four zero bytes in a row
+    # and MASK2 0x00300000 only two.
+    gear = [b << 20 for b in range(256)]
+    mask = 0x00F00000
+    mask2 = 0x00300000
+
+    def pair_at(self, *ends):
+        data = bytearray([1] * 600)
+        for end in ends:
+            data[end - 2:end] = bytes(2)
+        return bytes(data)
+
+    def chunks(self, data, normal):
+        return model.chunk_job(data, mask=self.mask, gear=self.gear, normal=normal, mask2=self.mask2)
+
+    def test_byte_at_normal_uses_mask(self):
+        data = self.pair_at(300, 402)
+        self.assertEqual(self.chunks(data, 300), [(0, 402, False), (402, 198, True)])
+        self.assertEqual(self.chunks(data, 299), [(0, 300, False), (300, 300, True)])
+        self.assertEqual(model.chunk_job(data, mask=self.mask, gear=self.gear), [(0, 600, True)])
+
+    def test_byte_after_normal_uses_mask2(self):
+        data = self.pair_at(301)
+        self.assertEqual(self.chunks(data, 300), [(0, 301, False), (301, 299, True)])
+        self.assertEqual(self.chunks(data, 301), [(0, 600, True)])
+
+    def test_normal_below_minimum(self):
+        data = self.pair_at(62, 132)
+        for normal in (0, 1, 61, 127):
+            self.assertEqual(self.chunks(data, normal), [(0, 132, False), (132, 468, True)])
+        zeros = [0] * 256
+        self.assertEqual(model.chunk_job(bytes(300), mask=0xFFFFFFFF, gear=zeros, normal=0, mask2=0),
+                         [(0, 128, False), (128, 128, False), (256, 44, True)])
+
+    def test_large_normal_is_frozen_rule(self):
+        rng = random.Random(11)
+        gear = model.gear_table(0x2468ACE1)
+        data = bytes(rng.randrange(256) for _ in range(30000))
+        frozen = model.chunk_job(data, mask=0xFF000000, gear=gear)
+        self.assertGreater(len(frozen), 20)
+        for normal in (2047, 2048, 2049, 3000, 4095, 0x10800):
+            self.assertEqual(model.chunk_job(data, mask=0xFF000000, gear=gear, normal=normal, mask2=0), frozen)
+        self.assertEqual(model.chunk_job(data, mask=0xFF000000, gear=gear, normal=2048), frozen)
+
+    def test_normal_is_twelve_bits(self):
+        data = self.pair_at(132)
+        self.assertEqual(self.chunks(data, 0x1000), self.chunks(data, 0))
+        self.assertEqual(self.chunks(data, 0x1000), [(0, 132, False), (132, 468, True)])
+
+    def test_limits_hold(self):
+        ones = [1] * 256
+        self.assertEqual(model.chunk_job(bytes(5000), mask=1, gear=ones, normal=100, mask2=0xFFFFFFFF),
+                         [(0, 2048, False), (2048, 2048, False), (4096, 904, True)])
+        rng = random.Random(12)
+        data = bytes(rng.randrange(256) for _ in range(60000))
+        for normal, mask2 in ((0, 0xC0000000), (130, 0), (640, 0xFE000000), (2047, 0)):
+            chunks = model.chunk_job(data, mask=0xFFF00000, normal=normal, mask2=mask2)
+            self.assertTrue(all(128 <= length <= 2048 for _, length, final in chunks if not final))
+            self.assertEqual(sum(length for _, length, _ in chunks), len(data))
+
+    def test_narrower_spread(self):
+        rng = random.Random(13)
+        data = bytes(rng.randrange(256) for _ in range(65536))
+        plain = [length for _, length, final in model.chunk_job(data) if not final]
+        normal = [length for _, length, final in
+                  model.chunk_job(data, mask=0xFFE00000, normal=640, mask2=0xFE000000) if not final]
+        ratio = statistics.pstdev(normal) / statistics.pstdev(plain)
+        self.assertLess(ratio, 0.6)
+        self.assertGreater(sum(1 for length in normal if 641 <= length <= 1000), len(normal) * 0.6)
+        self.assertLess(abs(statistics.mean(normal) - statistics.mean(plain)), 150)
+
+    def test_descriptors_follow_normal(self):
+        rng = random.Random(14)
+        body = bytes(rng.randrange(256) for _ in range(6000))
+        jobs = [(1, body)]
+        plain = model.expected_chunks(jobs, 7, 0xFF000000)
+        normal = model.expected_chunks(jobs, 7, 0xFF000000, normal=200, mask2=0xF0000000)
+        self.assertNotEqual(sorted(plain[1]), sorted(normal[1]))
+        words = [word for _, word in model.canonical_descriptors(jobs, 7, 0xFF000000, normal=200, mask2=0xF0000000)]
+        self.assertEqual(model.replay_egress(words, normal), [])
+        self.assertNotEqual(model.replay_egress(words, plain), [])
 
 
 class DigestTest(unittest.TestCase):
