@@ -3,7 +3,11 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in
 it, working concrete cases through it. A second reading of the plan added
-cases 13 to 18. Each row gives the failing case, its severity, the fix
+cases 13 to 18, and the review of the normalized-chunking ECO, from the
+requirements and the change's specification alone, cases 19 to 24. That
+review also ran a beat-level model of the plan against the byte rule on
+3,000 jobs at NORMAL values around 0, 128, 640 and 2048, with no mismatch,
+and the same model with wrapping or 11-bit thresholds failed. Each row gives the failing case, its severity, the fix
 taken into the specification, and the test or run that covers it. Test
 names are runs of the top-level testbench (``+test=NAME``) or unit benches
 under ``tb/unit``.
@@ -150,3 +154,48 @@ under ``tb/unit``.
      - ``NUM_CORES`` stays 8 while the engine fits 110,000 synthesized and
        140,000 placed cells, and the outline follows from that area.
      - first synthesis (``runs/``)
+   * - 19
+     - ECO: after ``NORMAL`` = 640 and a core reset or a ring reset alone,
+       the chunks are not the frozen design's, against "after a reset".
+     - low
+     - The specification says "after both resets", and that a ring reset
+       alone leaves the core with the values it last received.
+     - ``ring,normal`` (ECO bench: values kept after a ring reset, sent
+       again after a core reset)
+   * - 20
+     - ECO: with ``NORMAL`` = 2048 and ``n`` = 2045, lanes 3 to 7 select the
+       second match bit, against "every threshold is above any length".
+     - low
+     - The specification says that only lanes past the clamp can select
+       it, where the clamp has already ended the chunk.
+     - ``ring,normal`` (``NORMAL`` 2047, 2048, 3000 and 4095 against the
+       model), and every other ECO run at the reset value
+   * - 21
+     - ECO: the example's mean chunk is about 680 bytes, not 640.
+     - low
+     - Figure corrected.
+     - ``model/test_dedup_model.py`` (spread test)
+   * - 22
+     - ECO: a ``SEED`` and ``NORMAL`` write during one job can leave the
+       next job on the old gear table with the new ``NORMAL``, so "all four
+       are taken at a job's first word" cannot be verified.
+     - moderate
+     - The specification says that the table is rebuilt only between jobs,
+       so a write while a job starts can split a delivery, and software
+       changes all four between jobs.
+     - none: a write while a job starts is not tested, in the frozen bench
+       or the ECO's
+   * - 23
+     - ECO: a write of 0x1000 to ``NORMAL`` keeps bits 11:0, so every byte
+       is tested against ``MASK2``.
+     - info
+     - As specified (12-bit field, bits 31:12 ignore writes).
+     - ``ring,normal`` (writes of 0xFFFFFFFF and 0xFFFFF000 read back 0xFFF
+       and 0), model tests of the 12-bit cut
+   * - 24
+     - ECO: the loop gains a 12-bit compare against a register and a 2:1
+       select. No failing case could be shown from the documents.
+     - none shown
+     - Kept as planned. Should it miss, the select can be registered with
+       thresholds 8 lower.
+     - the ECO database's boundary-loop report and its sign-off timing

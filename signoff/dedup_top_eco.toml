@@ -103,3 +103,10 @@ reason = "held counter snapshot, stable while ack is high, taken by the ring und
 start = "build/dedup_top/final/final.odb"
 keep = ["netlist", "placement", "pins", "outline"]
 reason = "the ECO changes the engine master only, and the top database stays as frozen"
+
+# Normalized chunking narrows the chunk-length spread: the standard
+# deviation with NORMAL 640, MASK2 7 bits and MASK 11 bits, over that of
+# the default mask alone, on the same data (the bench's ring run).
+[[goal]]
+figure = "bench_normal_spread_ratio"
+max = 0.6
