@@ -59,10 +59,12 @@ the final DEF.
 The static drop limit of 3% of the supply is shared between the levels:
 2.25% for the top's grid, from the bumps to the engines' pins and the
 spine's cells, and 0.75% inside each engine. The chip's grid above the
-bumps is not counted in either. The sign-off command reads 0.67% (VDD) and
-0.65% (VSS) at the top (``runs/ir_top.rst``), and our own check, which draws
-each engine's current at its pins, reads 1.71% and 1.79% at the top and
-2.09% and 2.48% with the engine's own drop (``make ir-top``, same run).
+bumps is not counted in either. Our own check, which draws each engine's
+current at its pins, reads 1.71% (VDD) and 1.79% (VSS) at the top, and
+2.09% and 2.48% with the engine's own drop (``make ir-top`` on the layout
+of ``63b4bb4``). The sign-off command draws each engine's whole current at
+one point and reads about 10%, which is a fault of the tool
+(``runs/ir_top.rst``).
 
 Clocks
 ------

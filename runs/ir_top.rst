@@ -240,21 +240,28 @@ power, was not taken.
 Sign-off 1.6d
 -------------
 
-The sign-off command was updated to 1.6d, and its ``ir`` item was run again
-alone on the same database (``signoff run signoff/dedup_top.toml --only ir``,
-layout of ``63b4bb4``, 930 s). It now passes:
+After the sign-off command was updated to 1.6d, its ``ir`` item was run
+again alone on the same database (``signoff run signoff/dedup_top.toml
+--only ir``, layout of ``63b4bb4``, 930 s), and it passed:
 
 .. code-block:: text
 
    PASS  ir           2 of 2 items passed, 930 s
      drop/VDD  0.67 % (at most 2.25), 4.69 mV at clkbuf_leaf_558_core_clk (181.818, 155.25)
      drop/VSS  0.65386 % (at most 2.25), 4.58 mV at clkbuf_2_0_0_core_clk (190.998, 153.9)
-     note: static, with ideal supplies: VDD at the 720 points of power.sources; VSS at the 666 points of power.sources
 
-Its worst points are now spine clock buffers, not the engines' centres, so
-the solver no longer ties each engine's current to one node. The tool's row
-was removed from ``signoff/pending``. Our own check reads more (1.71% and
-1.79% at engine pins, 2.09% and 2.48% with the engine's own drop), since
-it draws each engine's current at its pins; it stays in ``make signoff``
-for the split of the 3% between the levels, which the command does not
-judge.
+The tool's row was taken out of ``signoff/pending`` on that reading, which
+was wrong. Alone, the item has no engine run to take the engines' power
+from, so it counted the spine's cells only. The whole run that followed
+(same layout, with the engine's whole run of the same session beside it)
+read the engines' current again, lumped as before, and failed:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 2374 s
+     fail drop/VDD: 10.234 % (at most 2.25), 71.6 mV at u_engine_0 (192.591, 241.737)
+     fail drop/VSS: 8.8146 % (at most 2.25), 61.7 mV at u_engine_3 (577.719, 69.147)
+
+So 1.6d has the same fault, the row is back in ``signoff/pending``, and our
+own check (``make ir-top``) still stands in: 1.71% VDD and 1.79% VSS at the
+top, 2.09% and 2.48% with the engine's own drop.
