@@ -63,3 +63,40 @@ xcheck-eco: $(ECO_SRC)/rtl/engine.f
 .PHONY: check-vt-eco
 check-vt-eco:
 	python3 scripts/check_vt.py $(ECO_ENGINE)/final/final.v build/dedup_top/final/final.v
+
+# every ECO database and view that the ECO's sign-off reads
+.PHONY: eco-build
+eco-build: eco-engine eco-views-engine final-top-eco
+
+# ECO checks in CI: the bench groups of both ECO configurations, and
+# equivalence of the ECO engine's netlist with the patched RTL
+.PHONY: bench-engine-eco bench-top-eco equiv-engine-eco
+bench-engine-eco: $(ECO_SRC)/rtl/engine.f
+	signoff run signoff/dedup_engine_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-engine-eco
+
+bench-top-eco: $(ECO_SRC)/rtl/engine.f
+	signoff run signoff/dedup_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-top-eco
+
+equiv-engine-eco: FILES := $(ECO_SRC)/rtl/files.f
+equiv-engine-eco:
+	test -f $(ECO_ENGINE)/final/final.v
+	$(STAMP) --check $(ECO_ENGINE)/synth.stamp $(ECO_ENGINE)/edits.stamp $(ECO_ENGINE)/final.stamp
+	$(call equiv_run,dedup_engine,$(ECO_ENGINE)/final/final.v,$(ECO_ENGINE)/synth/stages,build/equiv/dedup_engine_eco,$(EQUIV_SCAN))
+
+# router violations and slack of the ECO engine, against signoff/pending
+.PHONY: check-flow-eco
+check-flow-eco:
+	python3 scripts/check_flow.py --level dedup_engine_eco --reports $(ECO_ENGINE)/final/reports \
+	  --setup-report $(ECO_ENGINE)/final/reports/wns.rpt --hold-report $(ECO_ENGINE)/final/reports/hold.rpt
+
+# The boundary loop's setup slack: 100 ps kept in the frozen engine for the
+# ECO, and at least 10 ps after it (the routed repair's margin), at the
+# stage's own timing on extracted wires.
+.PHONY: check-loop check-eco-loop
+check-loop:
+	python3 scripts/check_loop.py $(ENGINE)/final/reports/boundary_loop.rpt --min 100
+
+check-eco-loop:
+	python3 scripts/check_loop.py $(ECO_ENGINE)/final/reports/boundary_loop.rpt --min 10

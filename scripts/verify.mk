@@ -98,17 +98,21 @@ ci:
 	$(MAKE) unit
 	$(MAKE) model-test
 	$(MAKE) xcheck
-	$(MAKE) bench-engine bench-top
+	$(MAKE) -j 2 bench-engine bench-top
+	$(MAKE) eco-src
+	$(MAKE) -j 2 bench-engine-eco bench-top-eco
 	for target in $(CI_FLOW_TARGETS); do $(MAKE) $$target || exit 1; done
 	for level in $(CI_LEVELS); do \
 	  signoff run signoff/dedup_$$level.toml --early build/dedup_$$level/place.def \
 	    --out build/signoff/early-$$level || exit 1; \
 	done
+	$(MAKE) eco-synth eco-engine
 	$(MAKE) equiv-engine
 	$(MAKE) equiv-top
-	$(MAKE) scan-shift-engine scan-shift-top
+	$(MAKE) equiv-engine-eco
+	$(MAKE) scan-shift-engine scan-shift-top scan-shift-eco
 	$(MAKE) check-floorplan check-floorplan-top
-	$(MAKE) check-flow
+	$(MAKE) check-flow check-flow-eco
 
 # router violations and slack of each routed level, against signoff/pending
 check-flow:
@@ -140,8 +144,8 @@ check-vt:
 # the project's own checks. The ECO engine's run comes before the top with
 # it, whose levels check reads that run's report.
 OWN_CHECKS := ir-top xcheck scan-shift-engine scan-shift-top flat-timing check-vt check-floorplan \
-              check-floorplan-top check-flow
-ECO_CHECKS := ir-top-eco xcheck-eco scan-shift-eco flat-timing-eco check-vt-eco check-eco-loop
+              check-floorplan-top check-flow check-loop
+ECO_CHECKS := ir-top-eco xcheck-eco scan-shift-eco flat-timing-eco check-vt-eco check-flow-eco check-eco-loop
 
 .PHONY: signoff eco
 signoff:
