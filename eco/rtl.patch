@@ -1,7 +1,7 @@
 diff -ruN a/rtl/boundary_loop.sv b/rtl/boundary_loop.sv
 --- a/rtl/boundary_loop.sv	2026-12-24 16:36:41.565511496 +0000
-+++ b/rtl/boundary_loop.sv	2026-12-24 16:37:08.263585826 +0000
-@@ -1,14 +1,17 @@
++++ b/rtl/boundary_loop.sv	2026-12-24 18:56:47.897854812 +0000
+@@ -1,14 +1,20 @@
  // Chunk boundary decision, a one-cycle loop on the length of the open chunk.
  // Lane k ends the chunk if its mask matched and length >= 127-k, or if
  // length == 2047-k; the first such lane wins and the bytes after it start
@@ -9,23 +9,27 @@ diff -ruN a/rtl/boundary_loop.sv b/rtl/boundary_loop.sv
 -// a priority select and a small add.
 +// the next chunk. The lane takes the second mask's match once
 +// length >= threshold[k], a registered value, so the loop stays a compare,
-+// a select, a priority select and a small add.
++// a select, a priority select and a small add. The second mask's test
++// comes as eight registered 4-bit group results a lane and is finished
++// here, beside the compare, to keep its wide reduction off the stage of
++// the lane hashes, which the first mask's test already fills.
  module boundary_loop (
    input  logic       clk,
    input  logic       rst,
    input  logic       in_valid,
    input  logic       in_last,
    input  logic [7:0] match,
-+  input  logic [7:0] match2,
++  input  logic [7:0][7:0] match2_part,
 +  input  logic [7:0][11:0] threshold,
    input  logic [7:0] lanes,
    output logic       out_valid,
    output logic       out_cut,
-@@ -20,13 +23,15 @@
+@@ -20,13 +26,17 @@
    logic [10:0] length;
    logic [10:0] length_next;
    logic [7:0]  fire;
 +  logic [7:0]  past_normal;
++  logic [7:0]  match2;
    logic        cut;
    logic [2:0]  lane;
  
@@ -33,6 +37,7 @@ diff -ruN a/rtl/boundary_loop.sv b/rtl/boundary_loop.sv
    always_comb begin
      for (int k = 0; k < 8; k++) begin
 -      fire[k] = (match[k] && (length >= 11'(127 - k)))
++      match2[k]      = &match2_part[k];
 +      past_normal[k] = {1'b0, length} >= threshold[k];
 +      fire[k] = ((past_normal[k] ? match2[k] : match[k]) && (length >= 11'(127 - k)))
               || (lanes[k] && (length == 11'(2047 - k)));
@@ -40,7 +45,7 @@ diff -ruN a/rtl/boundary_loop.sv b/rtl/boundary_loop.sv
    end
 diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
 --- a/rtl/chunker.sv	2026-12-24 16:36:41.565618076 +0000
-+++ b/rtl/chunker.sv	2026-12-24 16:37:08.263199692 +0000
++++ b/rtl/chunker.sv	2026-12-24 18:56:47.897068458 +0000
 @@ -1,16 +1,20 @@
  // Content-defined chunker. Each word taken from the stream addresses the
  // eight gear tables with its bytes, the lane hashes are tested against the
@@ -68,7 +73,7 @@ diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
  
    logic [7:0][31:0] gear;
    logic [7:0]       match;
-+  logic [7:0]       match2;
++  logic [7:0][7:0] match2_part;
 +  logic [7:0][11:0] normal_threshold;
    logic             cut_valid;
    logic             cut;
@@ -80,7 +85,7 @@ diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
 -    .match      (match)
 +    .cfg_mask2  (cfg_mask2),
 +    .match      (match),
-+    .match2     (match2)
++    .match2_part (match2_part)
    );
  
 +  // Per-lane thresholds of the normal size, taken with the masks at a
@@ -104,7 +109,7 @@ diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
      .in_valid  (mark_valid),
      .in_last   (mark_last),
      .match     (match),
-+    .match2    (match2),
++    .match2_part (match2_part),
 +    .threshold (normal_threshold),
      .lanes     (mark_lanes),
      .out_valid (cut_valid),
@@ -169,7 +174,7 @@ diff -ruN a/rtl/dedup_pkg.sv b/rtl/dedup_pkg.sv
  endpackage
 diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
 --- a/rtl/engine_ring_node.sv	2026-12-24 16:36:41.566139985 +0000
-+++ b/rtl/engine_ring_node.sv	2026-12-24 16:37:08.262747454 +0000
++++ b/rtl/engine_ring_node.sv	2026-12-24 18:56:47.898339511 +0000
 @@ -1,5 +1,5 @@
  // Ring node of one engine. It holds the engine's registers in the ring
 -// domain, sends SEED and MASK to the core through a configuration link
@@ -186,16 +191,27 @@ diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
  
    input  logic        count_chunk,
    input  logic        count_hit,
-@@ -36,6 +38,8 @@
+@@ -36,6 +38,9 @@
  
    logic [31:0] seed;
    logic [31:0] mask;
 +  logic [11:0] normal;
 +  logic [31:0] mask2;
++  logic [1:0]  engine_id_ring;
    logic        core_ready;
  
    logic        chunk_event;
-@@ -66,8 +70,10 @@
+@@ -63,11 +68,20 @@
+     .write_data   (write_data)
+   );
+ 
++  // ID reads take engine_id through a ring-domain register: the port is
++  // timed on core_clk, and its path through the wider read mux no longer
++  // fits the crossing bound.
++  always_ff @(posedge ring_clk) begin
++    engine_id_ring <= engine_id;
++  end
++
    // registers
    always_ff @(posedge ring_clk) begin
      if (ring_rst) begin
@@ -208,7 +224,7 @@ diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
      end else if (write_strobe) begin
        if (reg_address == ENG_REG_SEED) begin
          seed <= write_data;
-@@ -75,6 +81,12 @@
+@@ -75,36 +89,44 @@
        if (reg_address == ENG_REG_MASK) begin
          mask <= write_data;
        end
@@ -221,7 +237,13 @@ diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
      end
    end
  
-@@ -87,24 +99,26 @@
+   always_comb begin
+     case (reg_address)
+-      ENG_REG_ID:     read_data = ENG_ID_VALUE | {30'd0, engine_id};
++      ENG_REG_ID:     read_data = ENG_ID_VALUE | {30'd0, engine_id_ring};
+       ENG_REG_STATUS: read_data = {20'd0, CORES_FIELD, 7'd0, core_ready};
+       ENG_REG_SEED:   read_data = seed;
+       ENG_REG_MASK:   read_data = mask;
        ENG_REG_CHUNKS: read_data = ring_chunks;
        ENG_REG_HITS:   read_data = ring_hits;
        ENG_REG_BYTES:  read_data = ring_bytes;
@@ -254,7 +276,7 @@ diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
  
 diff -ruN a/rtl/gear_hash.sv b/rtl/gear_hash.sv
 --- a/rtl/gear_hash.sv	2026-12-24 16:36:41.566412195 +0000
-+++ b/rtl/gear_hash.sv	2026-12-24 16:37:08.263393726 +0000
++++ b/rtl/gear_hash.sv	2026-12-24 18:56:47.895644380 +0000
 @@ -13,7 +13,9 @@
    input  logic             sum_first,
    input  logic [7:0]       sum_lanes,
@@ -262,7 +284,7 @@ diff -ruN a/rtl/gear_hash.sv b/rtl/gear_hash.sv
 -  output logic [7:0]       match
 +  input  logic [31:0]      cfg_mask2,
 +  output logic [7:0]       match,
-+  output logic [7:0]       match2
++  output logic [7:0][7:0] match2_part
  );
  
    logic             sum_clk;
@@ -274,7 +296,7 @@ diff -ruN a/rtl/gear_hash.sv b/rtl/gear_hash.sv
 +  logic [31:0]      mask2_use;
    logic [7:0][31:0] lane_hash;
    logic [7:0]       lane_match;
-+  logic [7:0]       lane_match2;
++  logic [7:0][7:0] lane_match2_part;
  
    // Carry-save step for three words. The sums below are written as explicit
    // compressor trees so that each stage ends in a single carry-propagate add.
@@ -296,13 +318,16 @@ diff -ruN a/rtl/gear_hash.sv b/rtl/gear_hash.sv
      end
    end
  
-@@ -96,15 +103,18 @@
+@@ -96,15 +103,21 @@
          lane_step    = compress(hash_base << (k + 1), window_sum[k-4] << 4, window_sum[k]);
          lane_hash[k] = lane_step[63:32] + lane_step[31:0];
        end
 -      lane_match[k] = ((lane_hash[k] & mask_use) == 32'h0) && sum_lanes[k];
 +      lane_match[k]  = ((lane_hash[k] & mask_use) == 32'h0) && sum_lanes[k];
-+      lane_match2[k] = ((lane_hash[k] & mask2_use) == 32'h0) && sum_lanes[k];
++      for (int group = 0; group < 8; group++) begin
++        lane_match2_part[k][group] = (lane_hash[k][4*group +: 4] & mask2_use[4*group +: 4]) == 4'h0;
++      end
++      lane_match2_part[k][0] = lane_match2_part[k][0] && sum_lanes[k];
      end
    end
  
@@ -310,11 +335,11 @@ diff -ruN a/rtl/gear_hash.sv b/rtl/gear_hash.sv
      if (rst) begin
 -      match <= 8'h00;
 +      match  <= 8'h00;
-+      match2 <= 8'h00;
++      match2_part <= '0;
      end else begin
 -      match <= sum_valid ? lane_match : 8'h00;
 +      match  <= sum_valid ? lane_match : 8'h00;
-+      match2 <= sum_valid ? lane_match2 : 8'h00;
++      match2_part <= sum_valid ? lane_match2_part : '0;
      end
    end
  

@@ -157,7 +157,7 @@ reason = "test_mode belongs to the partition's test interface and selects nothin
 # The ECO starts from the frozen engine's final database and keeps its
 # ports, pin shapes, pin order and outline.
 [frozen]
-start = "build/dedup_engine/final/final.odb"
+start = "build/dedup_engine/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "normalized chunking is added as an ECO on the frozen engine, whose abstract the top was built with"
 

@@ -100,7 +100,7 @@ reason = "held counter snapshot, stable while ack is high, taken by the ring und
 # The top's database is the frozen one; only the engine's GDS and views
 # are the ECO's.
 [frozen]
-start = "build/dedup_top/final/final.odb"
+start = "build/dedup_top/final/final.def"
 keep = ["netlist", "placement", "pins", "outline"]
 reason = "the ECO changes the engine master only, and the top database stays as frozen"
 

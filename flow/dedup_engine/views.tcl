@@ -9,7 +9,8 @@
 set view_corner $::env(VIEW_CORNER)
 set corner [dict get {slow SS typical TT fast FF} $view_corner]
 source flow/common.tcl
-read_db build/dedup_engine/final/final.odb
+set database [expr {[info exists ::env(VIEW_DATABASE)] ? $::env(VIEW_DATABASE) : "build/dedup_engine/final/final.odb"}]
+read_db $database
 set timing_view 1
 set free_test_inputs 1
 set clock_tree_built 1
@@ -18,7 +19,7 @@ set_propagated_clock [all_clocks]
 set_layout_rc
 extract_for_timing $platform/rcx_patterns.rules
 
-set views build/dedup_engine/views
+set views [expr {[info exists ::env(VIEW_FOLDER)] ? $::env(VIEW_FOLDER) : "build/dedup_engine/views"}]
 file mkdir $views
 write_timing_model -library_name dedup_engine_$view_corner -cell_name dedup_engine \
   $views/dedup_engine_$view_corner.lib
