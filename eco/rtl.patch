@@ -45,7 +45,7 @@ diff -ruN a/rtl/boundary_loop.sv b/rtl/boundary_loop.sv
    end
 diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
 --- a/rtl/chunker.sv	2026-12-24 16:36:41.565618076 +0000
-+++ b/rtl/chunker.sv	2026-12-24 18:56:47.897068458 +0000
++++ b/rtl/chunker.sv	2026-12-24 19:06:57.150726358 +0000
 @@ -1,16 +1,20 @@
  // Content-defined chunker. Each word taken from the stream addresses the
  // eight gear tables with its bytes, the lane hashes are tested against the
@@ -69,7 +69,16 @@ diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
    input  logic        strm_valid,
    output logic        strm_ready,
    input  logic [63:0] strm_data,
-@@ -82,6 +86,8 @@
+@@ -74,6 +78,8 @@
+   logic [7:0]      gear_lanes;
+   logic            sum_valid;
+   logic            sum_first;
++  logic            part_valid;
++  logic            part_first;
+   logic            sum_last;
+   logic [7:0]      sum_lanes;
+   logic            mark_valid;
+@@ -82,6 +88,8 @@
  
    logic [7:0][31:0] gear;
    logic [7:0]       match;
@@ -78,8 +87,12 @@ diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
    logic             cut_valid;
    logic             cut;
    logic [2:0]       cut_lane;
-@@ -260,9 +266,25 @@
+@@ -258,11 +266,42 @@
+     .gear       (gear),
+     .sum_valid  (sum_valid),
      .sum_first  (sum_first),
++    .part_valid (part_valid),
++    .part_first (part_first),
      .sum_lanes  (sum_lanes),
      .cfg_mask   (cfg_mask),
 -    .match      (match)
@@ -88,6 +101,19 @@ diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
 +    .match2_part (match2_part)
    );
  
++  // Copies of sum_valid and sum_first for the second mask and the
++  // thresholds, whose 200 loads would otherwise slow the first-beat select
++  // at the head of the lane hashes.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      part_valid <= 1'b0;
++      part_first <= 1'b0;
++    end else begin
++      part_valid <= gear_valid;
++      part_first <= gear_first;
++    end
++  end
++
 +  // Per-lane thresholds of the normal size, taken with the masks at a
 +  // job's first word and registered so that the loop only compares.
 +  always_ff @(posedge clk) begin
@@ -95,7 +121,7 @@ diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
 +      for (int k = 0; k < 8; k++) begin
 +        normal_threshold[k] <= NORMAL_DEFAULT - 12'(k);
 +      end
-+    end else if (sum_valid && sum_first) begin
++    end else if (part_valid && part_first) begin
 +      for (int k = 0; k < 8; k++) begin
 +        normal_threshold[k] <= (cfg_normal >= 12'(k)) ? cfg_normal - 12'(k) : 12'd0;
 +      end
@@ -105,7 +131,7 @@ diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
    // boundary decision
    boundary_loop u_boundary (
      .clk       (clk),
-@@ -270,6 +292,8 @@
+@@ -270,6 +309,8 @@
      .in_valid  (mark_valid),
      .in_last   (mark_last),
      .match     (match),
@@ -174,7 +200,7 @@ diff -ruN a/rtl/dedup_pkg.sv b/rtl/dedup_pkg.sv
  endpackage
 diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
 --- a/rtl/engine_ring_node.sv	2026-12-24 16:36:41.566139985 +0000
-+++ b/rtl/engine_ring_node.sv	2026-12-24 18:56:47.898339511 +0000
++++ b/rtl/engine_ring_node.sv	2026-12-24 19:06:57.149689925 +0000
 @@ -1,5 +1,5 @@
  // Ring node of one engine. It holds the engine's registers in the ring
 -// domain, sends SEED and MASK to the core through a configuration link
@@ -201,13 +227,22 @@ diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
    logic        core_ready;
  
    logic        chunk_event;
+@@ -52,7 +57,7 @@
+   ring_port u_port (
+     .clk          (ring_clk),
+     .rst          (ring_rst),
+-    .node         ({1'b0, engine_id} + 3'd1),
++    .node         ({1'b0, engine_id_ring} + 3'd1),
+     .in_valid     (ring_in_valid),
+     .in_data      (ring_in_data),
+     .out_valid    (ring_out_valid),
 @@ -63,11 +68,20 @@
      .write_data   (write_data)
    );
  
-+  // ID reads take engine_id through a ring-domain register: the port is
-+  // timed on core_clk, and its path through the wider read mux no longer
-+  // fits the crossing bound.
++  // The node number and ID reads take engine_id through a ring-domain
++  // register: the port is timed on core_clk, and its path through the
++  // node match into the wider read mux no longer fits the crossing bound.
 +  always_ff @(posedge ring_clk) begin
 +    engine_id_ring <= engine_id;
 +  end
@@ -276,9 +311,13 @@ diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
  
 diff -ruN a/rtl/gear_hash.sv b/rtl/gear_hash.sv
 --- a/rtl/gear_hash.sv	2026-12-24 16:36:41.566412195 +0000
-+++ b/rtl/gear_hash.sv	2026-12-24 18:56:47.895644380 +0000
-@@ -13,7 +13,9 @@
++++ b/rtl/gear_hash.sv	2026-12-24 19:06:57.150172940 +0000
+@@ -11,9 +11,13 @@
+   input  logic [7:0][31:0] gear,
+   input  logic             sum_valid,
    input  logic             sum_first,
++  input  logic             part_valid,
++  input  logic             part_first,
    input  logic [7:0]       sum_lanes,
    input  logic [31:0]      cfg_mask,
 -  output logic [7:0]       match
@@ -288,7 +327,7 @@ diff -ruN a/rtl/gear_hash.sv b/rtl/gear_hash.sv
  );
  
    logic             sum_clk;
-@@ -25,8 +27,11 @@
+@@ -25,8 +29,11 @@
    logic [31:0]      hash_next;
    logic [31:0]      mask;
    logic [31:0]      mask_use;
@@ -300,7 +339,7 @@ diff -ruN a/rtl/gear_hash.sv b/rtl/gear_hash.sv
  
    // Carry-save step for three words. The sums below are written as explicit
    // compressor trees so that each stage ends in a single carry-propagate add.
-@@ -77,12 +82,14 @@
+@@ -77,8 +84,9 @@
      end
    end
  
@@ -308,17 +347,24 @@ diff -ruN a/rtl/gear_hash.sv b/rtl/gear_hash.sv
 -  assign mask_use = sum_first ? cfg_mask : mask;
 +  // masks latched at the first beat
 +  assign mask_use  = sum_first ? cfg_mask : mask;
-+  assign mask2_use = sum_first ? cfg_mask2 : mask2;
++  assign mask2_use = part_first ? cfg_mask2 : mask2;
  
    always_ff @(posedge clk) begin
      if (sum_valid && sum_first) begin
--      mask <= cfg_mask;
-+      mask  <= cfg_mask;
-+      mask2 <= cfg_mask2;
+@@ -86,6 +94,12 @@
      end
    end
  
-@@ -96,15 +103,21 @@
++  always_ff @(posedge clk) begin
++    if (part_valid && part_first) begin
++      mask2 <= cfg_mask2;
++    end
++  end
++
+   // lane hashes and mask tests
+   always_comb begin
+     logic [63:0] lane_step;
+@@ -96,15 +110,21 @@
          lane_step    = compress(hash_base << (k + 1), window_sum[k-4] << 4, window_sum[k]);
          lane_hash[k] = lane_step[63:32] + lane_step[31:0];
        end
@@ -339,7 +385,7 @@ diff -ruN a/rtl/gear_hash.sv b/rtl/gear_hash.sv
      end else begin
 -      match <= sum_valid ? lane_match : 8'h00;
 +      match  <= sum_valid ? lane_match : 8'h00;
-+      match2_part <= sum_valid ? lane_match2_part : '0;
++      match2_part <= part_valid ? lane_match2_part : '0;
      end
    end
  

@@ -237,11 +237,11 @@ over 9%, so the sign-off item is expected to stay open for the tool's
 reason. The sign-off command's own reading on this grid, with the engines'
 power, was not taken.
 
-Sign-off 1.6d
--------------
+The tool's item tried again
+---------------------------
 
-After the sign-off command was updated to 1.6d, its ``ir`` item was run
-again alone on the same database (``signoff run signoff/dedup_top.toml
+The tool's ``ir`` item (signoff 1.6d, the version of the clean run) was
+run again alone on the same database (``signoff run signoff/dedup_top.toml
 --only ir``, layout of ``63b4bb4``, 930 s), and it passed:
 
 .. code-block:: text
@@ -262,6 +262,6 @@ read the engines' current again, lumped as before, and failed:
      fail drop/VDD: 10.234 % (at most 2.25), 71.6 mV at u_engine_0 (192.591, 241.737)
      fail drop/VSS: 8.8146 % (at most 2.25), 61.7 mV at u_engine_3 (577.719, 69.147)
 
-So 1.6d has the same fault, the row is back in ``signoff/pending``, and our
+So the tool has the same fault, the row is back in ``signoff/pending``, and our
 own check (``make ir-top``) still stands in: 1.71% VDD and 1.79% VSS at the
 top, 2.09% and 2.48% with the engine's own drop.
