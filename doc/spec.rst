@@ -95,11 +95,7 @@ as frozen. The ring node gets ``NORMAL`` (12 bits) and ``MASK2`` (32 bits)
 at the spare addresses, and the configuration link grows from 64 to 108
 bits, so both travel with ``SEED`` and ``MASK``. The hash stage tests
 every lane against both masks, latched at the job's first word like
-``MASK``. The first mask's test already fills that stage, so the second
-one is registered as eight 4-bit group results a lane and finished in the
-loop's stage, beside the compare below. ID reads take ``engine_id``
-through a ring-domain register, since the wider read mux no longer let
-the core-timed port meet the crossing bound.
+``MASK``, and registers a second match bit a lane.
 
 Lane *k* adds the chunk's byte number ``n + k + 1``, which passes the normal
 size when ``n >= NORMAL - k``. The eight thresholds ``t_k = max(NORMAL - k,
@@ -115,10 +111,12 @@ would be past the 2048-byte clamp of an earlier lane (``n`` = 2045 and lane
 3, say). The clamp ends the chunk first, and the chunks are the frozen
 design's.
 
-The change adds 326 flip-flops (44 ring registers, 44 bits of held copy
+The change adds 268 flip-flops (44 ring registers, 44 bits of held copy
 and 44 of core copy in the link, 32 for the latched ``MASK2``, 96 for the
-thresholds, 64 group results and 2 for ``engine_id``) and the logic of
-eight 32-bit mask tests.
+thresholds and 8 match bits) and the logic of eight 32-bit mask tests.
+The second mask's test reads the lane hashes that the first one reads,
+which already take the hash stage to the end of the period, so the ECO
+database misses setup there (``runs/eco.rst``).
 
 Staging
 ~~~~~~~

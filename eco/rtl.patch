@@ -1,7 +1,7 @@
 diff -ruN a/rtl/boundary_loop.sv b/rtl/boundary_loop.sv
 --- a/rtl/boundary_loop.sv	2026-12-24 16:36:41.565511496 +0000
-+++ b/rtl/boundary_loop.sv	2026-12-24 18:56:47.897854812 +0000
-@@ -1,14 +1,20 @@
++++ b/rtl/boundary_loop.sv	2026-12-24 16:37:08.263585826 +0000
+@@ -1,14 +1,17 @@
  // Chunk boundary decision, a one-cycle loop on the length of the open chunk.
  // Lane k ends the chunk if its mask matched and length >= 127-k, or if
  // length == 2047-k; the first such lane wins and the bytes after it start
@@ -9,27 +9,23 @@ diff -ruN a/rtl/boundary_loop.sv b/rtl/boundary_loop.sv
 -// a priority select and a small add.
 +// the next chunk. The lane takes the second mask's match once
 +// length >= threshold[k], a registered value, so the loop stays a compare,
-+// a select, a priority select and a small add. The second mask's test
-+// comes as eight registered 4-bit group results a lane and is finished
-+// here, beside the compare, to keep its wide reduction off the stage of
-+// the lane hashes, which the first mask's test already fills.
++// a select, a priority select and a small add.
  module boundary_loop (
    input  logic       clk,
    input  logic       rst,
    input  logic       in_valid,
    input  logic       in_last,
    input  logic [7:0] match,
-+  input  logic [7:0][7:0] match2_part,
++  input  logic [7:0] match2,
 +  input  logic [7:0][11:0] threshold,
    input  logic [7:0] lanes,
    output logic       out_valid,
    output logic       out_cut,
-@@ -20,13 +26,17 @@
+@@ -20,13 +23,15 @@
    logic [10:0] length;
    logic [10:0] length_next;
    logic [7:0]  fire;
 +  logic [7:0]  past_normal;
-+  logic [7:0]  match2;
    logic        cut;
    logic [2:0]  lane;
  
@@ -37,7 +33,6 @@ diff -ruN a/rtl/boundary_loop.sv b/rtl/boundary_loop.sv
    always_comb begin
      for (int k = 0; k < 8; k++) begin
 -      fire[k] = (match[k] && (length >= 11'(127 - k)))
-+      match2[k]      = &match2_part[k];
 +      past_normal[k] = {1'b0, length} >= threshold[k];
 +      fire[k] = ((past_normal[k] ? match2[k] : match[k]) && (length >= 11'(127 - k)))
               || (lanes[k] && (length == 11'(2047 - k)));
@@ -45,7 +40,7 @@ diff -ruN a/rtl/boundary_loop.sv b/rtl/boundary_loop.sv
    end
 diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
 --- a/rtl/chunker.sv	2026-12-24 16:36:41.565618076 +0000
-+++ b/rtl/chunker.sv	2026-12-24 19:06:57.150726358 +0000
++++ b/rtl/chunker.sv	2026-12-24 16:37:08.263199692 +0000
 @@ -1,16 +1,20 @@
  // Content-defined chunker. Each word taken from the stream addresses the
  // eight gear tables with its bytes, the lane hashes are tested against the
@@ -69,51 +64,25 @@ diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
    input  logic        strm_valid,
    output logic        strm_ready,
    input  logic [63:0] strm_data,
-@@ -74,6 +78,8 @@
-   logic [7:0]      gear_lanes;
-   logic            sum_valid;
-   logic            sum_first;
-+  logic            part_valid;
-+  logic            part_first;
-   logic            sum_last;
-   logic [7:0]      sum_lanes;
-   logic            mark_valid;
-@@ -82,6 +88,8 @@
+@@ -82,6 +86,8 @@
  
    logic [7:0][31:0] gear;
    logic [7:0]       match;
-+  logic [7:0][7:0] match2_part;
++  logic [7:0]       match2;
 +  logic [7:0][11:0] normal_threshold;
    logic             cut_valid;
    logic             cut;
    logic [2:0]       cut_lane;
-@@ -258,11 +266,42 @@
-     .gear       (gear),
-     .sum_valid  (sum_valid),
+@@ -260,9 +266,25 @@
      .sum_first  (sum_first),
-+    .part_valid (part_valid),
-+    .part_first (part_first),
      .sum_lanes  (sum_lanes),
      .cfg_mask   (cfg_mask),
 -    .match      (match)
 +    .cfg_mask2  (cfg_mask2),
 +    .match      (match),
-+    .match2_part (match2_part)
++    .match2     (match2)
    );
  
-+  // Copies of sum_valid and sum_first for the second mask and the
-+  // thresholds, whose 200 loads would otherwise slow the first-beat select
-+  // at the head of the lane hashes.
-+  always_ff @(posedge clk) begin
-+    if (rst) begin
-+      part_valid <= 1'b0;
-+      part_first <= 1'b0;
-+    end else begin
-+      part_valid <= gear_valid;
-+      part_first <= gear_first;
-+    end
-+  end
-+
 +  // Per-lane thresholds of the normal size, taken with the masks at a
 +  // job's first word and registered so that the loop only compares.
 +  always_ff @(posedge clk) begin
@@ -121,7 +90,7 @@ diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
 +      for (int k = 0; k < 8; k++) begin
 +        normal_threshold[k] <= NORMAL_DEFAULT - 12'(k);
 +      end
-+    end else if (part_valid && part_first) begin
++    end else if (sum_valid && sum_first) begin
 +      for (int k = 0; k < 8; k++) begin
 +        normal_threshold[k] <= (cfg_normal >= 12'(k)) ? cfg_normal - 12'(k) : 12'd0;
 +      end
@@ -131,11 +100,11 @@ diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
    // boundary decision
    boundary_loop u_boundary (
      .clk       (clk),
-@@ -270,6 +309,8 @@
+@@ -270,6 +292,8 @@
      .in_valid  (mark_valid),
      .in_last   (mark_last),
      .match     (match),
-+    .match2_part (match2_part),
++    .match2    (match2),
 +    .threshold (normal_threshold),
      .lanes     (mark_lanes),
      .out_valid (cut_valid),
@@ -200,7 +169,7 @@ diff -ruN a/rtl/dedup_pkg.sv b/rtl/dedup_pkg.sv
  endpackage
 diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
 --- a/rtl/engine_ring_node.sv	2026-12-24 16:36:41.566139985 +0000
-+++ b/rtl/engine_ring_node.sv	2026-12-24 19:06:57.149689925 +0000
++++ b/rtl/engine_ring_node.sv	2026-12-24 16:37:08.262747454 +0000
 @@ -1,5 +1,5 @@
  // Ring node of one engine. It holds the engine's registers in the ring
 -// domain, sends SEED and MASK to the core through a configuration link
@@ -217,36 +186,16 @@ diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
  
    input  logic        count_chunk,
    input  logic        count_hit,
-@@ -36,6 +38,9 @@
+@@ -36,6 +38,8 @@
  
    logic [31:0] seed;
    logic [31:0] mask;
 +  logic [11:0] normal;
 +  logic [31:0] mask2;
-+  logic [1:0]  engine_id_ring;
    logic        core_ready;
  
    logic        chunk_event;
-@@ -52,7 +57,7 @@
-   ring_port u_port (
-     .clk          (ring_clk),
-     .rst          (ring_rst),
--    .node         ({1'b0, engine_id} + 3'd1),
-+    .node         ({1'b0, engine_id_ring} + 3'd1),
-     .in_valid     (ring_in_valid),
-     .in_data      (ring_in_data),
-     .out_valid    (ring_out_valid),
-@@ -63,11 +68,20 @@
-     .write_data   (write_data)
-   );
- 
-+  // The node number and ID reads take engine_id through a ring-domain
-+  // register: the port is timed on core_clk, and its path through the
-+  // node match into the wider read mux no longer fits the crossing bound.
-+  always_ff @(posedge ring_clk) begin
-+    engine_id_ring <= engine_id;
-+  end
-+
+@@ -66,8 +70,10 @@
    // registers
    always_ff @(posedge ring_clk) begin
      if (ring_rst) begin
@@ -259,7 +208,7 @@ diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
      end else if (write_strobe) begin
        if (reg_address == ENG_REG_SEED) begin
          seed <= write_data;
-@@ -75,36 +89,44 @@
+@@ -75,6 +81,12 @@
        if (reg_address == ENG_REG_MASK) begin
          mask <= write_data;
        end
@@ -272,13 +221,7 @@ diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
      end
    end
  
-   always_comb begin
-     case (reg_address)
--      ENG_REG_ID:     read_data = ENG_ID_VALUE | {30'd0, engine_id};
-+      ENG_REG_ID:     read_data = ENG_ID_VALUE | {30'd0, engine_id_ring};
-       ENG_REG_STATUS: read_data = {20'd0, CORES_FIELD, 7'd0, core_ready};
-       ENG_REG_SEED:   read_data = seed;
-       ENG_REG_MASK:   read_data = mask;
+@@ -87,24 +99,26 @@
        ENG_REG_CHUNKS: read_data = ring_chunks;
        ENG_REG_HITS:   read_data = ring_hits;
        ENG_REG_BYTES:  read_data = ring_bytes;
@@ -311,23 +254,19 @@ diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
  
 diff -ruN a/rtl/gear_hash.sv b/rtl/gear_hash.sv
 --- a/rtl/gear_hash.sv	2026-12-24 16:36:41.566412195 +0000
-+++ b/rtl/gear_hash.sv	2026-12-24 19:06:57.150172940 +0000
-@@ -11,9 +11,13 @@
-   input  logic [7:0][31:0] gear,
-   input  logic             sum_valid,
++++ b/rtl/gear_hash.sv	2026-12-24 16:37:08.263393726 +0000
+@@ -13,7 +13,9 @@
    input  logic             sum_first,
-+  input  logic             part_valid,
-+  input  logic             part_first,
    input  logic [7:0]       sum_lanes,
    input  logic [31:0]      cfg_mask,
 -  output logic [7:0]       match
 +  input  logic [31:0]      cfg_mask2,
 +  output logic [7:0]       match,
-+  output logic [7:0][7:0] match2_part
++  output logic [7:0]       match2
  );
  
    logic             sum_clk;
-@@ -25,8 +29,11 @@
+@@ -25,8 +27,11 @@
    logic [31:0]      hash_next;
    logic [31:0]      mask;
    logic [31:0]      mask_use;
@@ -335,11 +274,11 @@ diff -ruN a/rtl/gear_hash.sv b/rtl/gear_hash.sv
 +  logic [31:0]      mask2_use;
    logic [7:0][31:0] lane_hash;
    logic [7:0]       lane_match;
-+  logic [7:0][7:0] lane_match2_part;
++  logic [7:0]       lane_match2;
  
    // Carry-save step for three words. The sums below are written as explicit
    // compressor trees so that each stage ends in a single carry-propagate add.
-@@ -77,8 +84,9 @@
+@@ -77,12 +82,14 @@
      end
    end
  
@@ -347,33 +286,23 @@ diff -ruN a/rtl/gear_hash.sv b/rtl/gear_hash.sv
 -  assign mask_use = sum_first ? cfg_mask : mask;
 +  // masks latched at the first beat
 +  assign mask_use  = sum_first ? cfg_mask : mask;
-+  assign mask2_use = part_first ? cfg_mask2 : mask2;
++  assign mask2_use = sum_first ? cfg_mask2 : mask2;
  
    always_ff @(posedge clk) begin
      if (sum_valid && sum_first) begin
-@@ -86,6 +94,12 @@
+-      mask <= cfg_mask;
++      mask  <= cfg_mask;
++      mask2 <= cfg_mask2;
      end
    end
  
-+  always_ff @(posedge clk) begin
-+    if (part_valid && part_first) begin
-+      mask2 <= cfg_mask2;
-+    end
-+  end
-+
-   // lane hashes and mask tests
-   always_comb begin
-     logic [63:0] lane_step;
-@@ -96,15 +110,21 @@
+@@ -96,15 +103,18 @@
          lane_step    = compress(hash_base << (k + 1), window_sum[k-4] << 4, window_sum[k]);
          lane_hash[k] = lane_step[63:32] + lane_step[31:0];
        end
 -      lane_match[k] = ((lane_hash[k] & mask_use) == 32'h0) && sum_lanes[k];
 +      lane_match[k]  = ((lane_hash[k] & mask_use) == 32'h0) && sum_lanes[k];
-+      for (int group = 0; group < 8; group++) begin
-+        lane_match2_part[k][group] = (lane_hash[k][4*group +: 4] & mask2_use[4*group +: 4]) == 4'h0;
-+      end
-+      lane_match2_part[k][0] = lane_match2_part[k][0] && sum_lanes[k];
++      lane_match2[k] = ((lane_hash[k] & mask2_use) == 32'h0) && sum_lanes[k];
      end
    end
  
@@ -381,11 +310,11 @@ diff -ruN a/rtl/gear_hash.sv b/rtl/gear_hash.sv
      if (rst) begin
 -      match <= 8'h00;
 +      match  <= 8'h00;
-+      match2_part <= '0;
++      match2 <= 8'h00;
      end else begin
 -      match <= sum_valid ? lane_match : 8'h00;
 +      match  <= sum_valid ? lane_match : 8'h00;
-+      match2_part <= part_valid ? lane_match2_part : '0;
++      match2 <= sum_valid ? lane_match2 : 8'h00;
      end
    end
  
