@@ -1,0 +1,124 @@
+ECO: normalized chunking on the frozen engine
+=============================================
+
+The ECO adds ``NORMAL`` and ``MASK2`` (``doc/interface.rst``) to the engine
+master as a patch (``eco/rtl.patch``) and one scripted layout stage on the
+frozen engine's final database (``flow/dedup_engine/eco.tcl``, made by
+``make eco-engine``). ``scripts/eco_netlist.py`` compares the patched
+synthesis with the frozen final netlist by register name, copies the cones
+of new and changed registers, cut at registers, ports and nets that equal
+a net of the frozen netlist (the lane hashes among them), and checks every
+register input of the edited netlist against the new synthesis by random
+simulation before it writes the edits. The stage reads the sign-off
+parasitics, places the new cells between their neighbours with every frozen
+cell locked, stitches the new scan flops onto four chain ends, repairs,
+routes the changed nets incrementally, fills and writes the GDS.
+
+Runs
+----
+
+Timing is the stage's own, on extracted wires at SS, TT and FF; the frozen
+database started at +0.1 ps setup and +13.0 ps hold on the sign-off
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS
+     - Hold
+     - Boundary loop
+     - What it showed
+   * - Whole cones copied (2,961 cells)
+     - stopped
+     - 
+     - 
+     - repair resized over 3,000 cells and detailed routing stalled at
+       about 22,000 violations, so cones are now cut at nets equal to old
+       ones (the lane hash adders are shared, not copied)
+   * - Shared nets, frozen cells free
+     - -41.9 ps
+     - 12.4 ps
+     - -6.3 ps
+     - repair resized about 5,000 frozen cells and SHA-256 paths lost 27 ps
+   * - Frozen cells held, new flops on nearest leaves
+     - -77.2 ps
+     - 12.7 ps
+     - -16.8 ps
+     - leaves that took all the new flops of a cone came out 80 ps late,
+       so a leaf now takes at most four
+   * - Buffers on shared nets
+     - -91.6 ps
+     - -0.3 ps
+     - -44.8 ps
+     - worse, dropped; sign-off -80.8 ps
+   * - Frozen cells in failing cones freed for the routed repair
+     - -43.6 ps
+     - 13.1 ps
+     - +55.0 ps
+     - sign-off -32.9 ps: ``engine_id`` through the node match into the
+       wider read mux (crossing bound), and the match registers
+   * - Patch: ``engine_id`` registered in the ring domain for ID reads,
+       second mask test as 64 registered 4-bit group results
+     - -58.6 ps
+     - 7.1 ps
+     - +54.3 ps
+     - router clean; ``engine_id`` still reached the read mux through the
+       node match, and ``match[6]`` started late from ``sum_first``, whose
+       buffer tree now also fed some 200 new loads
+   * - Patch: node number from the ring-domain copy too, and copies of
+       ``sum_valid`` and ``sum_first`` for the new logic
+     - stopped
+     - 
+     - 
+     - global route -58.6 ps; detailed routing still had 1,555 violations
+       at its 27th iteration, and the run was stopped
+   * - As above, with a clock buffer before each of 27 leaves' match
+       registers (useful skew, the loop stage keeps about 50 ps)
+     - stopped
+     - 
+     - 
+     - global route -66.0 ps, most match ends -20 to -35 ps; detailed
+       routing kept 787 to 967 violations, all in one 50 x 15 um spot, and
+       the run was stopped
+   * - **First patch again** (``214e580``)
+     - **-43.6 ps**
+     - **13.1 ps**
+     - **+55.0 ps**
+     - the kept database: router clean, 1,686 cells added and 204
+       removed, 47 registers changed, 268 new, TNS -392 ps, SLVT 13.3%
+
+The kept database misses setup, and the miss stands in ``signoff/pending``
+with its sign-off figure (-32.9 ps from a run of the same
+database with ``--only equiv,structure,frozen,slack,electrical,placement,routing``,
+which passed every other check it ran; ``frozen`` was then read from the
+ODB, which the sign-off's tools cannot open, and passed once it read the
+DEF: ports, pins, pin order and outline unchanged, 2,964 cells added, 204
+removed, 15 resized, 352 moved and 5,788 nets rerouted).
+
+Cause
+-----
+
+Two groups of paths miss. The first runs from ``engine_id`` (a
+``core_clk`` port with 100 ps of input budget) through the node match of
+the ring port into the ID read mux and ``out_data``, under the one-period
+bound of the core-to-ring crossing. The ECO widens that mux, and its new
+cells are placed among the frozen ones. The second ends at the match
+registers: the second mask's test taps every lane-hash bit, whose adders
+the first test already takes to the end of the period in the frozen
+design, so both tests now miss by up to 40 ps. The loop stage after them
+keeps 55 ps, which is why useful skew was tried.
+
+Not done, and next
+------------------
+
+The reworks that fix both causes in the RTL (a ring-domain copy of
+``engine_id`` for the node number and ID, the second test as registered
+4-bit groups finished beside the loop's compare, and copies of the
+sum-stage flags) passed the ECO bench (``+test=ring,normal`` and the rest,
+mutants 29 of 30 and 18 of 20) but did not route. The router's violations
+sat in one small spot, which points at the placement of the new cells
+around the lane hashes rather than at the logic. Spreading the new cells
+there (padding, or a soft blockage cleared for them) before routing is the
+next attempt, followed by routed repair of the last paths. The whole-run
+sign-off of the ECO is recorded in ``runs/signoff_dedup_engine_eco.txt``.
