@@ -40,3 +40,10 @@ ir-own,dedup_top,,,,,,,,63b4bb4,make ir-top with each engine at 216.046 mW: top 
 flat,dedup_top,0.6,0.0,7.5,,,,,63b4bb4,boundary out +12.5/+42.4 in +72.1/+61.8; boundary skew 2.6 ps
 signoff,dedup_engine,4.4,,13.0,,0,50629,89191,63b4bb4,whole sign-off PASS from a clean checkout (make signoff); 28 min at -j 10
 signoff,dedup_top,15.7,,7.3,,0,239160,51088,63b4bb4,whole sign-off OPEN from a clean checkout: 27 passed; ir open (tool) 10.23% VDD 8.81% VSS; own ir-top 1.715%/1.787%
+signoff,dedup_engine,4.4,,13.0,,0,50629,89191,63b4bb4,whole sign-off PASS again with the timing bench of 81f236e; 28 passed; mutants 29/30 and 18/20
+signoff,dedup_top,15.7,,7.3,,0,239160,51088,63b4bb4,whole run with the timing bench: 28 passed; ir failed with its tool row out of pending (10.234% VDD); OPEN with the row
+eco,dedup_engine_eco,-43.6,-392.0,13.1,,0,34795,92090,22ddace,first ECO patch on the frozen final database; 1686 cells added 204 removed; loop +55.0; sign-off -32.9 ps (runs/eco.rst)
+eco,dedup_engine_eco,-58.6,,7.1,,0,,92944,9cc68d9,ECO patch with engine_id in the ring domain and registered mask2 groups; routed clean
+eco,dedup_engine_eco,,,,,1555,,93109,46f8db5,ECO patch with the node number from the ring copy and sum-flag copies; detailed route stopped at iteration 27
+eco,dedup_engine_eco,,,,,787,,93109,46f8db5,as above with useful skew on the match registers (27 clock buffers); stopped at iteration 27
+eco,dedup_engine_eco,-43.6,-392.0,13.1,,0,34795,92090,214e580,first patch again; kept database
