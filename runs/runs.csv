@@ -44,6 +44,6 @@ signoff,dedup_engine,4.4,,13.0,,0,50629,89191,63b4bb4,whole sign-off PASS again 
 signoff,dedup_top,15.7,,7.3,,0,239160,51088,63b4bb4,whole run with the timing bench: 28 passed; ir failed with its tool row out of pending (10.234% VDD); OPEN with the row
 eco,dedup_engine_eco,-43.6,-392.0,13.1,,0,34795,92090,22ddace,first ECO patch on the frozen final database; 1686 cells added 204 removed; loop +55.0; sign-off -32.9 ps (runs/eco.rst)
 eco,dedup_engine_eco,-58.6,,7.1,,0,,92944,9cc68d9,ECO patch with engine_id in the ring domain and registered mask2 groups; routed clean
-eco,dedup_engine_eco,,,,,1555,,93109,46f8db5,ECO patch with the node number from the ring copy and sum-flag copies; detailed route stopped at iteration 27
-eco,dedup_engine_eco,,,,,787,,93109,46f8db5,as above with useful skew on the match registers (27 clock buffers); stopped at iteration 27
+eco,dedup_engine_eco,,,,,1555,,93109,3b9fe7b,ECO patch with the node number from the ring copy and sum-flag copies; detailed route stopped at iteration 27
+eco,dedup_engine_eco,,,,,787,,93109,3b9fe7b,as above with useful skew on the match registers (27 clock buffers); stopped at iteration 27
 eco,dedup_engine_eco,-43.6,-392.0,13.1,,0,34795,92090,214e580,first patch again; kept database

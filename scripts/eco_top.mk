@@ -44,7 +44,7 @@ flat-timing-eco: spef-engine_eco spef-top
 	  FLAT_DIR=build/flat_eco FLAT_ENGINE_DIR=$(ECO_ENGINE) FLAT_CORNER=$$corner \
 	    $(call pnr_run,flow/flat_timing.tcl,build/flat_eco/flat_$$corner.log) || exit 1; \
 	done
-	python3 scripts/check_flow.py --level flat --reports build/flat_eco/reports --stage flat \
+	python3 scripts/check_flow.py --level flat_eco --reports build/flat_eco/reports --stage flat \
 	  --setup-report build/flat_eco/reports/setup.rpt --hold-report build/flat_eco/reports/hold.rpt
 
 # the project's own checks on the ECO design
