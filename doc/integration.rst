@@ -113,8 +113,9 @@ scan report of each level's placement. The chains run from
 ``scan_en`` and ``test_mode`` at 1, and are flushed end to end on the
 final netlists by ``make scan-shift-engine scan-shift-top`` (and
 ``make scan-shift-eco`` for the ECO netlist). The ECO's new flip-flops are
-scan flops, appended to existing engine chains, so the chain count and the
-ports stay as frozen.
+scan flops, appended to three engine chains (105, 75 and 88 flops, so
+that ``scan_0`` of each engine holds exactly the 2,000 allowed), and
+the chain count and the ports stay as frozen.
 
 Ring registers
 --------------
@@ -141,3 +142,20 @@ spare addresses into registers and leaves every other address as frozen.
 With both at their reset values the ECO design cuts exactly the frozen
 design's chunks, so software written for the frozen design runs unchanged.
 
+
+What is open
+------------
+
+These items are not signed off, and each stands in ``signoff/pending``
+with its figure.
+
+* The top's static IR drop rests on our own check, since the sign-off
+  command draws each engine's whole current at one point of its pins
+  (``runs/ir_top.rst``). Every other check of the frozen top passes.
+* The ECO engine misses setup by 32.9 ps at sign-off on two groups of
+  paths inside the engine: the ID read behind ``engine_id`` and the match
+  registers of the hash stage (``runs/eco.rst``). Its hold, the boundary
+  loop and every port of the engine meet, and flat timing of the top with
+  the ECO engines meets at every engine boundary (skew at most 2.3 ps),
+  so the miss does not reach the chip's side of the block. The ECO views
+  are handed off for planning, not for tape-out.
