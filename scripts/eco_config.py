@@ -55,6 +55,8 @@ def top_config():
     text = pathlib.Path("signoff/dedup_top.toml").read_text()
     text = replace(text, 'design = "designs/dedup_top.json"',
                    'name = "dedup_top-eco"\ndesign = "designs/dedup_top_eco.json"')
+    text = replace(text, 'def = "build/dedup_top/final/final.def"',
+                   'def = "build/dedup_top_eco/final/final.def"')
     text = replace(text, 'gds = "build/dedup_top/final/final.gds"',
                    'gds = "build/dedup_top_eco/final/final.gds"')
     text = replace(text, 'lef = "build/dedup_engine/views/dedup_engine.lef"',

@@ -11,8 +11,11 @@ $(ECO_TOP)/final.stamp: $(TOP)/final/final.gds $(ECO_ENGINE)/final/final.gds FOR
 	@mkdir -p $(ECO_TOP)
 	@$(STAMP) $@ $(TOP)/final/final.def $(ECO_ENGINE)/final/final.gds flow/dedup_top/merge_gds.py
 
+# The top's database is the frozen one, copied, so that the sign-off's
+# frozen check compares it with its start.
 $(ECO_TOP)/final/final.gds: $(ECO_TOP)/final.stamp
 	mkdir -p $(ECO_TOP)/final
+	cp $(TOP)/final/final.def $(ECO_TOP)/final/final.def
 	$(GDS_MERGE) -rd top_def=$(TOP)/final/final.def -rd engine_gds=$(ECO_ENGINE)/final/final.gds \
 	  -rd out_gds=$@ -r flow/dedup_top/merge_gds.py > $(ECO_TOP)/final/merge.log 2>&1 \
 	  || { tail -20 $(ECO_TOP)/final/merge.log; exit 1; }
@@ -100,3 +103,10 @@ check-loop:
 
 check-eco-loop:
 	python3 scripts/check_loop.py $(ECO_ENGINE)/final/reports/boundary_loop.rpt --min 10
+
+# The top's database under the ECO is the frozen one: the DEF that the ECO's
+# top sign-off reads must equal the frozen top's, byte for byte.
+.PHONY: check-top-eco-frozen
+check-top-eco-frozen:
+	cmp $(TOP)/final/final.def $(ECO_TOP)/final/final.def
+	@echo "check-top-eco-frozen: pass, the ECO top's DEF is the frozen one"

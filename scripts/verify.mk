@@ -145,7 +145,7 @@ check-vt:
 # it, whose levels check reads that run's report.
 OWN_CHECKS := ir-top xcheck scan-shift-engine scan-shift-top flat-timing check-vt check-floorplan \
               check-floorplan-top check-flow check-loop
-ECO_CHECKS := ir-top-eco xcheck-eco scan-shift-eco flat-timing-eco check-vt-eco check-flow-eco check-eco-loop
+ECO_CHECKS := check-top-eco-frozen ir-top-eco xcheck-eco scan-shift-eco flat-timing-eco check-vt-eco check-flow-eco check-eco-loop
 
 .PHONY: signoff eco
 signoff:

@@ -7,7 +7,7 @@ patience = 3
 
 [files]
 synth = "build/dedup_top/synth/netlist.v"
-def = "build/dedup_top/final/final.def"
+def = "build/dedup_top_eco/final/final.def"
 gds = "build/dedup_top_eco/final/final.gds"
 
 # Scan shift at 100 MHz: every port, from the tester.
