@@ -110,3 +110,9 @@ check-eco-loop:
 check-top-eco-frozen:
 	cmp $(TOP)/final/final.def $(ECO_TOP)/final/final.def
 	@echo "check-top-eco-frozen: pass, the ECO top's DEF is the frozen one"
+
+# picture of the routed ECO engine
+.PHONY: pictures-eco
+pictures-eco: $(ECO_ENGINE)/final/final.gds
+	PICTURE_STAGE=../dedup_engine_eco/final/final PICTURE_FILE=runs/dedup_engine_eco_route.png \
+	  $(VIEWER) flow/dedup_engine/picture.tcl
