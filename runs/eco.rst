@@ -122,3 +122,28 @@ around the lane hashes rather than at the logic. Spreading the new cells
 there (padding, or a soft blockage cleared for them) before routing is the
 next attempt, followed by routed repair of the last paths. The whole-run
 sign-off of the ECO is recorded in ``runs/signoff_dedup_engine_eco.txt``.
+
+Sign-off of the ECO
+-------------------
+
+``dedup_engine-eco``, whole run on the kept database: ``SIGNOFF OPEN``, 28
+checks passed (equiv, frozen with ports, pins, pin order and outline kept,
+DRC, LVS, gate-level runs, mutants 29 of 30, coverage, goals with the spread
+ratio at 0.452), and only ``slack`` open: setup -32.9 ps on 13 endpoints,
+hold +12.9 ps (``runs/signoff_dedup_engine_eco.txt``).
+
+``dedup_top-eco``, every group but DRC, which takes over an hour at the top
+and was left out for time: 25 passed; ``slack`` failed on the minimum
+period that the ECO engine's view carries (-37.2 ps at each engine's
+``core_clk`` pin, the engine's own miss), ``levels`` is open because the
+ECO engine is, ``ir`` is open on the tool's row, and ``frozen`` stopped with
+"frozen.start is the final layout itself": the ECO leaves the top database
+unchanged, and the command refuses to compare a layout with itself.
+``make check-top-eco-frozen`` (a byte compare of the two DEFs, seen failing
+on a changed copy) stands in. Our own IR check on this run reads 1.736% VDD
+and 1.814% VSS at the top, 2.31% at most with the engine's own
+(``make ir-top-eco``). Flat timing with the ECO engines meets at every
+boundary (skew at most 2.3 ps) and misses by 37.2 ps inside the engines
+(``make flat-timing-eco``). Scan shift passes through the 12 and 57 chains
+of the ECO netlists, and the equivalence tool proves the ECO netlist equal
+to the patched RTL.

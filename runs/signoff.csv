@@ -54,3 +54,22 @@ dedup_top,setup_slack_ns,0.015682
 dedup_top,synth_cells,51088
 dedup_top,timed_endpoints,61546
 dedup_top,wire_length_um,809898
+dedup_top-eco,bench_bytes_per_core_cycle,0.915
+dedup_top-eco,bench_bytes_per_cycle,29.308
+dedup_top-eco,bench_cycles,28683
+dedup_top-eco,bench_normal_spread_ratio,0.452
+dedup_top-eco,bench_steady_end_ns,16062
+dedup_top-eco,bench_steady_start_ns,2352
+dedup_top-eco,cell_area_um2,10887.4
+dedup_top-eco,core_area_um2,239164
+dedup_top-eco,die_area_um2,239164
+dedup_top-eco,excepted_endpoints,422
+dedup_top-eco,exceptions,18
+dedup_top-eco,hold_slack_ns,0.007269
+dedup_top-eco,max_delays_ns,17.0337
+dedup_top-eco,period_ns,0.6779
+dedup_top-eco,power_mw,923.289
+dedup_top-eco,setup_slack_ns,0.011633
+dedup_top-eco,synth_cells,51088
+dedup_top-eco,timed_endpoints,61546
+dedup_top-eco,wire_length_um,809898
