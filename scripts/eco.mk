@@ -45,7 +45,7 @@ eco-synth: $(ECO_ENGINE)/synth/netlist.v
 .PHONY: eco-engine eco-views-engine eco-spef-engine
 ECO_EDITS := $(ECO_ENGINE)/eco/edits.tcl
 ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO_PARASITICS := $(addprefix build/signoff/dedup_engine/parasitics/,SS.spef TT.spef FF.spef)
+ECO_PARASITICS := $(wildcard $(addprefix build/signoff/dedup_engine/parasitics/,SS.spef TT.spef FF.spef))
 # ECO_RESUME=edited, placed or routed starts the stage from the database
 # saved after that step.
 ECO_RESUME ?=

@@ -201,9 +201,15 @@ if {$start == 0} {
   read_db build/dedup_engine/final/final.odb
   read_constraints
 
-  # timing at the start, on the sign-off parasitics
-  foreach name $corners {
-    read_spef -corner $name build/signoff/dedup_engine/parasitics/$name.spef
+  # timing at the start, on the sign-off parasitics where a whole sign-off
+  # of the frozen engine left them, else on the flow's own extraction (CI)
+  set signoff_spef build/signoff/dedup_engine/parasitics
+  if {[file exists $signoff_spef/SS.spef]} {
+    foreach name $corners {
+      read_spef -corner $name $signoff_spef/$name.spef
+    }
+  } else {
+    extract_for_timing $platform/rcx_patterns.rules
   }
   timing_reports start
 
