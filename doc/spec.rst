@@ -111,12 +111,22 @@ would be past the 2048-byte clamp of an earlier lane (``n`` = 2045 and lane
 3, say). The clamp ends the chunk first, and the chunks are the frozen
 design's.
 
-The change adds 268 flip-flops (44 ring registers, 44 bits of held copy
+The ring port's node number and ID reads take ``engine_id`` through a
+two-bit ring-domain register. ``engine_id`` is static and timed as a
+``core_clk`` port, and its path through the node match into the wider read
+mux no longer fitted the crossing bound. The register has no reset and
+loads on every ``ring_clk`` edge, so it holds ``engine_id`` from the first
+edge, long before the ring reset ends.
+
+The change adds 270 flip-flops (44 ring registers, 44 bits of held copy
 and 44 of core copy in the link, 32 for the latched ``MASK2``, 96 for the
-thresholds and 8 match bits) and the logic of eight 32-bit mask tests.
-The second mask's test reads the lane hashes that the first one reads,
-which already take the hash stage to the end of the period, so the ECO
-database misses setup there (``runs/eco.rst``).
+thresholds, 8 match bits and 2 for ``engine_id``) and the logic of eight
+32-bit mask tests. The second mask's test reads the lane hashes that the
+first one reads, which already take the hash stage to the end of the
+period. The ECO stage therefore ends with a VT swap: the cells of paths
+within 10 ps of missing after the routed repair take the SLVT master of
+the same cell, whose footprint and pins are those of the LVT one, so no
+cell moves and no wire changes (``runs/eco.rst``).
 
 Staging
 ~~~~~~~

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/boundary_loop.sv b/rtl/boundary_loop.sv
---- a/rtl/boundary_loop.sv	2026-12-24 16:36:41.565511496 +0000
-+++ b/rtl/boundary_loop.sv	2026-12-24 16:37:08.263585826 +0000
+--- a/rtl/boundary_loop.sv	2026-12-24 22:46:45.111906951 +0000
++++ b/rtl/boundary_loop.sv	2026-12-24 22:46:45.122093862 +0000
 @@ -1,14 +1,17 @@
  // Chunk boundary decision, a one-cycle loop on the length of the open chunk.
  // Lane k ends the chunk if its mask matched and length >= 127-k, or if
@@ -39,8 +39,8 @@ diff -ruN a/rtl/boundary_loop.sv b/rtl/boundary_loop.sv
      end
    end
 diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
---- a/rtl/chunker.sv	2026-12-24 16:36:41.565618076 +0000
-+++ b/rtl/chunker.sv	2026-12-24 16:37:08.263199692 +0000
+--- a/rtl/chunker.sv	2026-12-24 22:46:45.112013651 +0000
++++ b/rtl/chunker.sv	2026-12-24 22:46:45.122446373 +0000
 @@ -1,16 +1,20 @@
  // Content-defined chunker. Each word taken from the stream addresses the
  // eight gear tables with its bytes, the lane hashes are tested against the
@@ -110,8 +110,8 @@ diff -ruN a/rtl/chunker.sv b/rtl/chunker.sv
      .out_valid (cut_valid),
      .out_cut   (cut),
 diff -ruN a/rtl/dedup_engine.sv b/rtl/dedup_engine.sv
---- a/rtl/dedup_engine.sv	2026-12-24 16:36:41.565781893 +0000
-+++ b/rtl/dedup_engine.sv	2026-12-24 16:37:08.262965783 +0000
+--- a/rtl/dedup_engine.sv	2026-12-24 22:46:45.112391990 +0000
++++ b/rtl/dedup_engine.sv	2026-12-24 22:46:45.122718203 +0000
 @@ -68,6 +68,8 @@
    logic        cfg_ready;
    logic [31:0] cfg_seed;
@@ -140,8 +140,8 @@ diff -ruN a/rtl/dedup_engine.sv b/rtl/dedup_engine.sv
      .strm_ready    (strm_ready),
      .strm_data     (strm_data),
 diff -ruN a/rtl/dedup_pkg.sv b/rtl/dedup_pkg.sv
---- a/rtl/dedup_pkg.sv	2026-12-24 16:36:41.565837958 +0000
-+++ b/rtl/dedup_pkg.sv	2026-12-24 16:37:08.262441270 +0000
+--- a/rtl/dedup_pkg.sv	2026-12-24 22:46:45.112467171 +0000
++++ b/rtl/dedup_pkg.sv	2026-12-24 22:46:45.122989602 +0000
 @@ -42,7 +42,7 @@
    localparam logic [7:0] TOP_REG_JOBS        = 8'h03;
    localparam logic [7:0] TOP_REG_DESCRIPTORS = 8'h04;
@@ -168,8 +168,8 @@ diff -ruN a/rtl/dedup_pkg.sv b/rtl/dedup_pkg.sv
  
  endpackage
 diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
---- a/rtl/engine_ring_node.sv	2026-12-24 16:36:41.566139985 +0000
-+++ b/rtl/engine_ring_node.sv	2026-12-24 16:37:08.262747454 +0000
+--- a/rtl/engine_ring_node.sv	2026-12-24 22:46:45.112773586 +0000
++++ b/rtl/engine_ring_node.sv	2026-12-24 22:46:45.286904785 +0000
 @@ -1,5 +1,5 @@
  // Ring node of one engine. It holds the engine's registers in the ring
 -// domain, sends SEED and MASK to the core through a configuration link
@@ -186,16 +186,36 @@ diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
  
    input  logic        count_chunk,
    input  logic        count_hit,
-@@ -36,6 +38,8 @@
+@@ -36,6 +38,9 @@
  
    logic [31:0] seed;
    logic [31:0] mask;
 +  logic [11:0] normal;
 +  logic [31:0] mask2;
++  logic [1:0]  engine_id_ring;
    logic        core_ready;
  
    logic        chunk_event;
-@@ -66,8 +70,10 @@
+@@ -52,7 +57,7 @@
+   ring_port u_port (
+     .clk          (ring_clk),
+     .rst          (ring_rst),
+-    .node         ({1'b0, engine_id} + 3'd1),
++    .node         ({1'b0, engine_id_ring} + 3'd1),
+     .in_valid     (ring_in_valid),
+     .in_data      (ring_in_data),
+     .out_valid    (ring_out_valid),
+@@ -63,11 +68,20 @@
+     .write_data   (write_data)
+   );
+ 
++  // The node number and ID reads take engine_id through a ring-domain
++  // register: the port is timed on core_clk, and its path through the
++  // node match into the wider read mux no longer fits the crossing bound.
++  always_ff @(posedge ring_clk) begin
++    engine_id_ring <= engine_id;
++  end
++
    // registers
    always_ff @(posedge ring_clk) begin
      if (ring_rst) begin
@@ -208,7 +228,7 @@ diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
      end else if (write_strobe) begin
        if (reg_address == ENG_REG_SEED) begin
          seed <= write_data;
-@@ -75,6 +81,12 @@
+@@ -75,36 +89,44 @@
        if (reg_address == ENG_REG_MASK) begin
          mask <= write_data;
        end
@@ -221,7 +241,13 @@ diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
      end
    end
  
-@@ -87,24 +99,26 @@
+   always_comb begin
+     case (reg_address)
+-      ENG_REG_ID:     read_data = ENG_ID_VALUE | {30'd0, engine_id};
++      ENG_REG_ID:     read_data = ENG_ID_VALUE | {30'd0, engine_id_ring};
+       ENG_REG_STATUS: read_data = {20'd0, CORES_FIELD, 7'd0, core_ready};
+       ENG_REG_SEED:   read_data = seed;
+       ENG_REG_MASK:   read_data = mask;
        ENG_REG_CHUNKS: read_data = ring_chunks;
        ENG_REG_HITS:   read_data = ring_hits;
        ENG_REG_BYTES:  read_data = ring_bytes;
@@ -253,8 +279,8 @@ diff -ruN a/rtl/engine_ring_node.sv b/rtl/engine_ring_node.sv
    );
  
 diff -ruN a/rtl/gear_hash.sv b/rtl/gear_hash.sv
---- a/rtl/gear_hash.sv	2026-12-24 16:36:41.566412195 +0000
-+++ b/rtl/gear_hash.sv	2026-12-24 16:37:08.263393726 +0000
+--- a/rtl/gear_hash.sv	2026-12-24 22:46:45.112965956 +0000
++++ b/rtl/gear_hash.sv	2026-12-24 22:46:45.123482256 +0000
 @@ -13,7 +13,9 @@
    input  logic             sum_first,
    input  logic [7:0]       sum_lanes,
