@@ -141,17 +141,20 @@ check-vt:
 	python3 scripts/check_vt.py build/dedup_engine/final/final.v build/dedup_top/final/final.v
 
 # whole sign-off of every level from a clean build, the ECO included, then
-# the project's own checks. The ECO engine's run comes before the top with
-# it, whose levels check reads that run's report.
+# the project's own checks. The frozen engine's run comes first, since the
+# ECO stage starts from its parasitics, and the ECO engine's run comes
+# before the top with it, whose levels check reads that run's report.
 OWN_CHECKS := ir-top xcheck scan-shift-engine scan-shift-top flat-timing check-vt check-floorplan \
               check-floorplan-top check-flow check-loop
 ECO_CHECKS := check-top-eco-frozen ir-top-eco xcheck-eco scan-shift-eco flat-timing-eco check-vt-eco check-flow-eco check-eco-loop
 
 .PHONY: signoff eco
 signoff:
-	$(MAKE) final-engine views-engine final-top eco-build
+	$(MAKE) final-engine views-engine final-top
 	status=0; \
-	for config in dedup_engine dedup_top dedup_engine_eco dedup_top_eco; do \
+	signoff run signoff/dedup_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/dedup_engine || status=1; \
+	$(MAKE) eco-build || status=1; \
+	for config in dedup_top dedup_engine_eco dedup_top_eco; do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$config || status=1; \
 	done; \
 	for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
