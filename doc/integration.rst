@@ -152,10 +152,10 @@ with its figure.
 * The top's static IR drop rests on our own check, since the sign-off
   command draws each engine's whole current at one point of its pins
   (``runs/ir_top.rst``). Every other check of the frozen top passes.
-* The ECO engine misses setup by 32.9 ps at sign-off on two groups of
-  paths inside the engine: the ID read behind ``engine_id`` and the match
-  registers of the hash stage (``runs/eco.rst``). Its hold, the boundary
-  loop and every port of the engine meet, and flat timing of the top with
-  the ECO engines meets at every engine boundary (skew at most 2.3 ps),
-  so the miss does not reach the chip's side of the block. The ECO views
-  are handed off for planning, not for tape-out.
+* The ECO engine meets setup (+4.4 ps) and hold (+12.7 ps) in a sign-off
+  run of its timing alone, and flat timing of the top with the ECO
+  engines meets (``runs/eco.rst``). The top with the ECO engine is open
+  on the same IR item as the frozen top, and on the sign-off command's
+  refusal to compare the top database, which the ECO leaves unchanged,
+  with itself; ``make check-top-eco-frozen`` compares them byte for byte
+  instead.

@@ -85,52 +85,74 @@ parasitics.
      - **-43.6 ps**
      - **13.1 ps**
      - **+55.0 ps**
-     - the kept database: router clean, 1,686 cells added and 204
-       removed, 47 registers changed, 268 new, TNS -392 ps, SLVT 13.3%
+     - router clean, 1,686 cells added and 204 removed, 47 registers
+       changed, 268 new, TNS -392 ps, SLVT 13.3%
+   * - VT swap alone, on the database above (a trial script, not the
+       stage): cells of paths within 10 ps of missing take their SLVT
+       masters, in six rounds
+     - -38.6 ps
+     - 11.8 ps
+     - 
+     - 202 cells swapped; every match path but ``match2[6]`` met, TNS
+       -392 to -86 ps; the ``engine_id`` paths stayed (-38.6 ps), and
+       ``match2[6]`` kept -21.3 ps on a chain of the new logic that
+       starts at the core reset, all of it SLVT already
+   * - **Patch: the first one, with the node number and ID reads from a
+       ring-domain copy of** ``engine_id``\ **; VT swap as the stage's
+       last step**
+     - **+0.6 ps**
+     - **13.4 ps**
+     - **+40.9 ps**
+     - the kept database: router clean, 1,764 cells added and 225
+       removed, 49 registers changed, 270 new; routed repair left 5
+       ends within 10 ps and the swap took 33 cells to SLVT; TNS 0,
+       SLVT 13.4%; sign-off ``--only slack,electrical``: setup +4.4 ps,
+       hold +12.7 ps
 
-The kept database misses setup, and the miss stands in ``signoff/pending``
-with its sign-off figure (-32.9 ps from a run of the same
-database with ``--only equiv,structure,frozen,slack,electrical,placement,routing``,
+The first patch's database (``214e580``) missed setup at sign-off by
+32.9 ps (a run of it with ``--only equiv,structure,frozen,slack,electrical,placement,routing``,
 which passed every other check it ran; ``frozen`` was then read from the
 ODB, which the sign-off's tools cannot open, and passed once it read the
 DEF: ports, pins, pin order and outline unchanged, 2,964 cells added, 204
 removed, 15 resized, 352 moved and 5,788 nets rerouted).
 
-Cause
------
+Cause and fix
+-------------
 
-Two groups of paths miss. The first runs from ``engine_id`` (a
+Two groups of paths missed. The first ran from ``engine_id`` (a
 ``core_clk`` port with 100 ps of input budget) through the node match of
 the ring port into the ID read mux and ``out_data``, under the one-period
 bound of the core-to-ring crossing. The ECO widens that mux, and its new
-cells are placed among the frozen ones. The second ends at the match
-registers: the second mask's test taps every lane-hash bit, whose adders
-the first test already takes to the end of the period in the frozen
-design, so both tests now miss by up to 40 ps. The loop stage after them
-keeps 55 ps, which is why useful skew was tried.
+cells are placed among the frozen ones. The kept patch takes the node
+number and the ID read from a two-bit ring-domain register of the static
+``engine_id``; the port then meets with 181 ps to spare at the register.
+The second group ended at the match registers: the second mask's test taps
+every lane-hash bit, whose adders the first test already takes to the end
+of the period in the frozen design. The routed repair won most of it back,
+and the stage's last step now swaps the cells of paths within 10 ps of
+missing to SLVT. The kit's LVT, RVT and SLVT cells of one name differ only
+in their implant layers, so the swap moves no cell and changes no wire,
+and its database needs no further routing. The trial on the first patch's
+database showed that the swap alone closes the match paths but not the
+``engine_id`` ones, which is why both changes went into one run.
 
-Not done, and next
-------------------
+The reworks of ``9cc68d9`` and ``3b9fe7b`` also split the second test into
+registered groups and copied the sum-stage flags, and those parts are the
+ones that did not route (router violations in one 50 x 15 um spot among
+the lane hashes); the kept patch has neither.
 
-The reworks that fix both causes in the RTL (a ring-domain copy of
-``engine_id`` for the node number and ID, the second test as registered
-4-bit groups finished beside the loop's compare, and copies of the
-sum-stage flags) passed the ECO bench (``+test=ring,normal`` and the rest,
-mutants 29 of 30 and 18 of 20) but did not route. The router's violations
-sat in one small spot, which points at the placement of the new cells
-around the lane hashes rather than at the logic. Spreading the new cells
-there (padding, or a soft blockage cleared for them) before routing is the
-next attempt, followed by routed repair of the last paths. The whole-run
-sign-off of the ECO is recorded in ``runs/signoff_dedup_engine_eco.txt``.
+Sign-off of the first patch's database
+--------------------------------------
 
-Sign-off of the ECO
--------------------
+These runs are of ``214e580``'s database, before the fix above; their
+excerpts are ``runs/signoff_dedup_engine_eco_214e580.txt`` and
+``runs/signoff_dedup_top_eco_214e580.txt``.
 
-``dedup_engine-eco``, whole run on the kept database: ``SIGNOFF OPEN``, 28
+``dedup_engine-eco``, whole run: ``SIGNOFF OPEN``, 28
 checks passed (equiv, frozen with ports, pins, pin order and outline kept,
 DRC, LVS, gate-level runs, mutants 29 of 30, coverage, goals with the spread
 ratio at 0.452), and only ``slack`` open: setup -32.9 ps on 13 endpoints,
-hold +12.9 ps (``runs/signoff_dedup_engine_eco.txt``).
+hold +12.9 ps.
 
 ``dedup_top-eco``, every group but DRC, which takes over an hour at the top
 and was left out for time: 25 passed; ``slack`` failed on the minimum

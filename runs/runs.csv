@@ -47,3 +47,8 @@ eco,dedup_engine_eco,-58.6,,7.1,,0,,92944,9cc68d9,ECO patch with engine_id in th
 eco,dedup_engine_eco,,,,,1555,,93109,3b9fe7b,ECO patch with the node number from the ring copy and sum-flag copies; detailed route stopped at iteration 27
 eco,dedup_engine_eco,,,,,787,,93109,3b9fe7b,as above with useful skew on the match registers (27 clock buffers); stopped at iteration 27
 eco,dedup_engine_eco,-43.6,-392.0,13.1,,0,34795,92090,214e580,first patch again; kept database
+eco-trial,dedup_engine_eco,-38.6,-85.8,11.8,,,,,214e580,VT swap alone on the first patch's database (trial script); match paths meet but match2[6]; engine_id paths stay
+eco,dedup_engine_eco,0.6,0.0,13.4,,0,,,1ce0ee6,patch with the node number and ID from a ring-domain engine_id; VT swap of 33 cells as the stage's last step; loop +40.9; SLVT 13.4%
+signoff-slack,dedup_engine_eco,4.4,,12.7,,,,,1ce0ee6,signoff --only slack,electrical on the row above
+flat,dedup_top_eco,0.6,0.0,7.5,,,,,1ce0ee6,make flat-timing-eco with the ECO engines; boundary skew 2.3 ps
+signoff-slack,dedup_top_eco,11.6,,7.3,,,,,1ce0ee6,signoff --only slack,electrical on the top with the ECO engines' views
