@@ -26,16 +26,16 @@ dedup_engine-eco,bench_steady_start_ns,2352
 dedup_engine-eco,cell_area_um2,17746.4
 dedup_engine-eco,core_area_um2,50079.4
 dedup_engine-eco,die_area_um2,50629.1
-dedup_engine-eco,excepted_endpoints,864
+dedup_engine-eco,excepted_endpoints,852
 dedup_engine-eco,exceptions,14
-dedup_engine-eco,hold_slack_ns,0.01288
+dedup_engine-eco,hold_slack_ns,0.012674
 dedup_engine-eco,max_delays_ns,10.6779
 dedup_engine-eco,period_ns,0.6779
-dedup_engine-eco,power_mw,217.52
-dedup_engine-eco,setup_slack_ns,-0.032901
-dedup_engine-eco,synth_cells,92072
+dedup_engine-eco,power_mw,217.541
+dedup_engine-eco,setup_slack_ns,0.004367
+dedup_engine-eco,synth_cells,92623
 dedup_engine-eco,timed_endpoints,89618
-dedup_engine-eco,wire_length_um,903513
+dedup_engine-eco,wire_length_um,903036
 dedup_top,bench_bytes_per_core_cycle,0.915
 dedup_top,bench_bytes_per_cycle,29.308
 dedup_top,bench_cycles,28683
