@@ -152,9 +152,9 @@ with its figure.
 * The top's static IR drop rests on our own check, since the sign-off
   command draws each engine's whole current at one point of its pins
   (``runs/ir_top.rst``). Every other check of the frozen top passes.
-* The ECO engine meets setup (+4.4 ps) and hold (+12.7 ps) in a sign-off
-  run of its timing alone, and flat timing of the top with the ECO
-  engines meets (``runs/eco.rst``). The top with the ECO engine is open
+* The ECO engine signs off (``SIGNOFF PASS`` in the release run, setup
+  +4.4 ps, hold +12.7 ps), and flat timing of the top with the ECO
+  engines meets (``runs/release.rst``). The top with the ECO engine is open
   on the same IR item as the frozen top, and on the sign-off command's
   refusal to compare the top database, which the ECO leaves unchanged,
   with itself; ``make check-top-eco-frozen`` compares them byte for byte

@@ -141,6 +141,16 @@ registered groups and copied the sum-stage flags, and those parts are the
 ones that did not route (router violations in one 50 x 15 um spot among
 the lane hashes); the kept patch has neither.
 
+Sign-off of the kept database
+-----------------------------
+
+The release run (``runs/release.rst``) ran the whole sign-off of the kept
+database with ``--release``: ``SIGNOFF PASS dedup_engine-eco: 30
+passed``, setup +4.4 ps, hold +12.7 ps, ports, pins, pin order and outline
+as frozen. The top with the ECO engines passed 29 checks and failed only
+on the tool's two items (``ir``, ``frozen``), with our own checks passing
+in their place.
+
 Sign-off of the first patch's database
 --------------------------------------
 

@@ -48,7 +48,11 @@ eco,dedup_engine_eco,,,,,1555,,93109,3b9fe7b,ECO patch with the node number from
 eco,dedup_engine_eco,,,,,787,,93109,3b9fe7b,as above with useful skew on the match registers (27 clock buffers); stopped at iteration 27
 eco,dedup_engine_eco,-43.6,-392.0,13.1,,0,34795,92090,214e580,first patch again; kept database
 eco-trial,dedup_engine_eco,-38.6,-85.8,11.8,,,,,214e580,VT swap alone on the first patch's database (trial script); match paths meet but match2[6]; engine_id paths stay
-eco,dedup_engine_eco,0.6,0.0,13.4,,0,,,1ce0ee6,patch with the node number and ID from a ring-domain engine_id; VT swap of 33 cells as the stage's last step; loop +40.9; SLVT 13.4%
+eco,dedup_engine_eco,0.6,0.0,13.4,,0,,92623,1ce0ee6,patch with the node number and ID from a ring-domain engine_id; VT swap of 33 cells as the stage's last step; loop +40.9; SLVT 13.4%
 signoff-slack,dedup_engine_eco,4.4,,12.7,,,,,1ce0ee6,signoff --only slack,electrical on the row above
 flat,dedup_top_eco,0.6,0.0,7.5,,,,,1ce0ee6,make flat-timing-eco with the ECO engines; boundary skew 2.3 ps
 signoff-slack,dedup_top_eco,11.6,,7.3,,,,,1ce0ee6,signoff --only slack,electrical on the top with the ECO engines' views
+release,dedup_engine,4.4,,13.0,,0,50629,89191,33fc9ca,signoff --release from a clean checkout (make signoff): SIGNOFF PASS 29 passed
+release,dedup_top,15.7,,7.3,,0,239160,51088,33fc9ca,signoff --release: SIGNOFF FAIL 29 passed; ir failed (tool row 10.234% VDD); own ir-top 1.715%/1.787%
+release,dedup_engine_eco,4.4,,12.7,,0,50629,92623,33fc9ca,signoff --release: SIGNOFF PASS 30 passed; frozen ports pins outline kept
+release,dedup_top_eco,11.6,,7.3,,0,239160,51088,33fc9ca,signoff --release: SIGNOFF FAIL 29 passed; frozen error and ir failed (tool rows); own ir-top-eco 1.735%/1.815%
