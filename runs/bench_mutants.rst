@@ -26,7 +26,7 @@ reaches 27.211 bytes a cycle.
 Survivors
 ---------
 
-We added the ``timing`` run for the survivors that only move descriptors
+The ``timing`` run was added for the survivors that only move descriptors
 in time. It sends four batches of random jobs with the egress always
 ready and the ring quiet, and folds every descriptor with its cycle,
 counted from the batch's first beat, into a signature that is compared

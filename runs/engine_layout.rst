@@ -13,9 +13,9 @@ Floorplan
 ---------
 
 The standard cells after scan take 15,210 um2 and the 18 SRAMs
-16,854 um2. At 64% of the core for both, the core is 50,108 um2. We solve
-``2.5 h^2 + 40 h = area`` for the height, so that two engines side by side
-over the 40 um spine come out near 2.5:1 at the top, and round it up to an
+16,854 um2. At 64% of the core for both, the core is 50,108 um2. The
+height solves ``2.5 h^2 + 40 h = area``, so that two engines side by side
+over the 40 um spine come out near 2.5:1 at the top, rounded up to an
 even row count.
 
 .. list-table::

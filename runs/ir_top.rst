@@ -2,8 +2,8 @@ Static IR drop of the top grid
 ==============================
 
 The top's sign-off run on ``f90043c`` reads 25.48% on VDD and 22.50% on
-VSS, against 2.25% for the top's share. We looked at where that figure
-comes from, and then measured the top grid ourselves with
+VSS, against 2.25% for the top's share. Where that figure comes from is
+set out below; the top grid was then measured with the project's
 ``scripts/ir_grid.py`` (``make -f scripts/ir.mk ir-top``). The 25% is
 an artefact of the sign-off command's drop solver. The grid still misses
 its share by about three times, though, with each engine's current
