@@ -119,10 +119,16 @@ Not run here
 ``build/handoff/frozen`` and ``build/handoff/eco``, 33 files each with a
 SHA-256 manifest, in 94 seconds.
 
-``make ci`` was not run end to end with the ECO steps in it; its parts were
-run one by one in the project's build. Its ECO stage starts its first
-timing report on the flow's own extraction where no frozen sign-off
-parasitics exist, and that path was not run. The top configurations' DRC
+``.ci/run`` (``make ci``) was then run end to end on ``2b67e50`` in a new
+work tree with an empty ``build/`` and an empty ``HOME``: it exited 0 in
+48 minutes, with every bench, early sign-off, equivalence (three
+``EQUIVALENT``), scan shift, floorplan and flow check passing. With no
+frozen sign-off parasitics, as in CI, the ECO stage reads the flow's own
+extraction, and its database then differs from the release one (setup
++1.1 ps against +0.6 ps, hold +13.4 ps in both): the parasitics left in
+the timer steer the repair. The release database is the one made from the
+sign-off parasitics, as the ECO requires; the CI one is only checked by
+the flow, equivalence and scan shift. The top configurations' DRC
 ran on 500 of 2,496 windows, as the command draws them; other seeds were
 not drawn.
 
