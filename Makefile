@@ -186,24 +186,4 @@ pictures: $(ENGINE)/place.odb $(TOP)/place.odb
 clean:
 	rm -rf $(ENGINE) $(TOP)
 
-# digest core alone, to read its own timing before the engine's layout
-SHA := build/sha256_core
-SHA_FILES ?= rtl/engine.f
-
-.PHONY: place-sha256-core
-place-sha256-core: $(SHA)/place.odb
-
-$(SHA)/synth.stamp: FORCE
-	@$(STAMP) $@ --list $(SHA_FILES) constraints/sha256_core.sdc tools/synth.tcl tools/tools.mk
-
-$(SHA)/synth/netlist.v: $(SHA)/synth.stamp
-	$(call synth_run,sha256_core,$(SHA_FILES),constraints/sha256_core.sdc,$(SHA)/synth)
-
-$(SHA)/place.stamp: $(SHA)/synth/netlist.v FORCE
-	@$(STAMP) $@ $< flow/common.tcl tools/layout_hooks.tcl flow/sha256_core/place.tcl scripts/scan_insert.tcl \
-	  constraints/sha256_core.sdc tools/tools.mk
-
-$(SHA)/place.odb: $(SHA)/place.stamp
-	$(call pnr_run,flow/sha256_core/place.tcl,$(SHA)/place.log)
-
 include scripts/verify.mk

@@ -4,11 +4,13 @@ SHA-256 core placed alone
 One ``sha256_core`` was synthesized and placed on its own at the ASAP7
 slow corner (SS, LVT only) to see how much of the 677.9 ps core clock its
 round loop leaves before it is placed eight times in the engine. The run
-is ``make place-sha256-core`` with the constraints in
-``constraints/sha256_core.sdc`` and the script
-``flow/sha256_core/place.tcl``, on two pinned threads. Clocks are ideal,
-and every flop is already the scan flop that the engine's floorplan swaps
-in, so its setup time and the ``scan_en`` tree are in the figures.
+was made on two pinned threads with the script ``flow/sha256_core/place.tcl``
+and the constraints ``constraints/sha256_core.sdc``. The study is not part
+of the block's flow, so both have since left the tree, and commit
+``35d2ecd`` is the last one that holds them (with the ``place-sha256-core``
+target). Clocks are ideal, and every flop is already the scan flop that
+the engine's floorplan swaps in, so its setup time and the ``scan_en``
+tree are in the figures.
 
 Results
 -------
