@@ -40,7 +40,7 @@ $(ENGINE)/floorplan.odb: $(ENGINE)/floorplan.stamp
 
 $(ENGINE)/place.stamp: $(ENGINE)/floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/common.tcl tools/layout_hooks.tcl flow/dedup_engine/place.tcl scripts/scan_insert.tcl \
-	  constraints/dedup_engine.func.sdc tools/tools.mk
+	  flow/spares.tcl flow/dedup_engine/spares.json constraints/dedup_engine.func.sdc tools/tools.mk
 
 $(ENGINE)/place.odb: $(ENGINE)/place.stamp
 	$(call pnr_run,flow/dedup_engine/place.tcl,$(ENGINE)/place.log)
@@ -115,7 +115,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 
 $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/common.tcl tools/layout_hooks.tcl flow/dedup_top/place.tcl flow/dedup_top/scan_report.tcl \
-	  flow/dedup_top/port_layers.tcl scripts/scan_insert.tcl \
+	  flow/dedup_top/port_layers.tcl scripts/scan_insert.tcl flow/spares.tcl flow/dedup_top/spares.json \
 	  constraints/dedup_top.func.sdc tools/tools.mk tools/dedup_top_hooks.tcl
 
 $(TOP)/place.odb: $(TOP)/place.stamp
@@ -125,6 +125,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 check-floorplan-top: $(TOP)/place.odb
 	python3 scripts/check_floorplan.py --def $(TOP)/place.def --targets flow/dedup_top/targets.json \
 	  --scan-report $(TOP)/place_reports/scan_chains.json
+	$(call check_spares,dedup_top,$(TOP)/place.def)
 
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb

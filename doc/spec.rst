@@ -341,6 +341,92 @@ pins on the same rows. The engine grid leaves out any M4-M5 via whose M4
 would come within 40 nm of such a pin, since the router's wire into the pin
 would break the M4 line-end rule (``runs/drc_m4_line_ends.rst``).
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fix found after the
+base layers are made can go in on the metal layers alone. A group holds
+these LVT cells, all of them masters that the design already uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Typical use in a fix
+   * - ``INVx2``
+     - 2
+     - inversion, a polarity fix
+   * - ``BUFx4``
+     - 2
+     - a long wire, a hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a gating term
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1, 2
+     - a two-way select or a wider term
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a compare or a parity bit
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux with one inverter
+   * - ``SDFHx1``
+     - 2
+     - a state bit or a retiming stage
+   * - ``TIELOx1``
+     - 3
+     - holds the group's 38 inputs low, at most 16 each
+
+The groups follow the data flow. Every unit that holds logic gets one
+group for every 300 of its registers and one for every 100 um of its
+length, and at least one. The groups of a unit go to the centres of a
+k-means split of its register places, and each centre moves to the
+emptiest 5.4 um bin within 16.2 um, since the centre of a unit is where
+its cells crowd most. An SHA-256 core has 1,694 registers and gets six
+groups. The boundary loop has 16 registers and gets one of its own, next
+to the one-cycle loop that the normalized-chunking ECO changed. At the top
+the output pins count as a unit, because the egress port's buffers stand
+150 um east of the nearest spine register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Units (groups)
+     - Groups
+     - Spare cells
+   * - Engine
+     - eight SHA-256 cores (6 each), boundary loop (1), rest of the
+       chunker (6), staging writer (3), dispatcher (4), staging banks (4),
+       index shard (4), lookup slots (5), ring node (2)
+     - 77
+     - 1,463
+   * - Top
+     - distributor (32), hub (4), merge (6), stream pipes (8), egress (1),
+       ring node (1), east pipe (1), output ports (8)
+     - 61
+     - 1,159
+
+The engine's spares are 1.6% of its 89,191 synthesized cells and 1.1% of
+its placed cell area. No placed logic cell is more than 34.4 um from a
+group, and half of them are within 11.2 um. The top's spares are 2.0% of
+its placed cells, and its farthest cell, a repair buffer on the egress
+path, is 83.8 um from a group. The floorplan check holds every level to
+these rules (``scripts/check_spares.py`` with the level's
+``spares.json``), with a bound of 40 um on the engine and 90 um on the top.
+All figures come from the layouts of ``runs/spares.rst``.
+
+Spare inputs are tied low and their outputs are left open. The gates and
+tie cells are ``dont_touch``. The spare flops hang on their unit's clock
+root before the tree is built, so every flop has a balanced leaf and a fix
+that uses one needs no new clock wire. They stay off the scan chains, so
+the chain count and the 2,000-flop bound stay as frozen. A fix that makes
+a spare flop a functional register must add it to a chain by the same
+metal change, or list it as unscanned. The flops are ``dont_touch`` once
+the tree is built.
+
 Clocking and reset
 ------------------
 

@@ -31,6 +31,9 @@ import re
 import sys
 
 PHYSICAL_CELL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)\w*_ASAP7_75t_\w+$")
+# Spare cells are no part of the function: the edits neither read nor
+# remove them.
+SPARE_CELL = re.compile(r"^\\?spare_")
 FLOP_CELL = re.compile(r"^(DFF|SDF)\w*_ASAP7")
 LATCH_CELL = re.compile(r"^D[HL]Lx\w*_ASAP7")
 CLOCK_GATE_CELL = re.compile(r"^ICG\w*_ASAP7")
@@ -121,7 +124,7 @@ class Netlist:
             if not header:
                 sys.exit(f"eco_netlist: {path}: cannot read {statement[:80]!r}")
             cell, name, body = header.groups()
-            if PHYSICAL_CELL.match(cell):
+            if PHYSICAL_CELL.match(cell) or SPARE_CELL.match(name):
                 continue
             pins = {}
             for pin, expression in PIN.findall(body):

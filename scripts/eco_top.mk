@@ -93,6 +93,7 @@ equiv-engine-eco:
 check-flow-eco:
 	python3 scripts/check_flow.py --level dedup_engine_eco --reports $(ECO_ENGINE)/final/reports \
 	  --setup-report $(ECO_ENGINE)/final/reports/wns.rpt --hold-report $(ECO_ENGINE)/final/reports/hold.rpt
+	$(call check_spares,dedup_engine,$(ECO_ENGINE)/final/final.def,--clock-tree --registers-from $(ENGINE)/final/final.def)
 
 # The boundary loop's setup slack: 100 ps kept in the frozen engine for the
 # ECO, and at least 10 ps after it (the routed repair's margin), at the

@@ -45,6 +45,11 @@ bench-top:
 check-floorplan: $(ENGINE)/place.odb
 	python3 scripts/check_floorplan.py --def $(ENGINE)/place.def --targets flow/dedup_engine/targets.json \
 	  --scan-report $(ENGINE)/reports/scan_chains.json
+	$(call check_spares,dedup_engine,$(ENGINE)/place.def)
+
+# spare groups of a DEF, against the level's spares.json
+SPARE_LEFS := $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+check_spares = python3 scripts/check_spares.py --def $(2) --config flow/$(1)/spares.json $(SPARE_LEFS) $(3)
 
 # four-state reset check of the top from an unknown start
 XCHECK_BUILD ?= build/xcheck
@@ -177,6 +182,7 @@ eco:
 # hand-off views of the frozen design and of the ECO
 HANDOFF := build/handoff
 handoff: handoff-frozen handoff-eco
+	  $(call check_spares,dedup_$$level,build/dedup_$$level/final/final.def,--clock-tree) || exit 1; \
 
 handoff-frozen: final-engine views-engine final-top views-top spef-engine spef-top flat-timing
 	python3 scripts/handoff.py --out $(HANDOFF)/frozen --engine $(ENGINE) --engine-views $(ENGINE)/views \

@@ -106,6 +106,11 @@ foreach entry $sram_clocks {
 }
 global_connect
 
+# spare flops keep the leaves that the tree gave them
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # constraints again
 # Port budgets count from the mean arrival of the built tree.
 estimate_parasitics -placement

@@ -24,6 +24,12 @@ source scripts/scan_insert.tcl
 scan_stitch {{core_clk {0 1 2 3 4 5 6 7 8 9 10}} {ring_clk {11}}} 2000 2.7 \
   build/dedup_engine/reports/scan_chains.json
 
+# spare cell groups
+# They come after the chains, which they stay off, and before repair, which
+# then sees their area and their clock pins.
+source flow/spares.tcl
+place_spare_groups flow/dedup_engine/spares.json $reports/spares.json
+
 # repair
 # The fan-out limit gives scan_en and the resets their buffer trees.
 estimate_parasitics -placement

@@ -23,6 +23,11 @@ top_clock_tree BUFx12f_ASAP7_75t_L \
 report_clock_skew > $reports/skew.rpt
 report_clock_latency > $reports/latency.rpt
 
+# spare flops keep the leaves that the tree gave them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # constraints again
 # The port budgets count from the mean arrival at the registers, which
 # exists only once the tree is built.

@@ -27,6 +27,12 @@ global_placement -timing_driven -routability_driven -density 0.70
 source scripts/scan_insert.tcl
 scan_stitch {{core_clk {48 49 50 51 52 53 54 55}} {ring_clk {56}}}
 
+# spare cell groups
+# They come after the chains, which they stay off, and before repair, which
+# then sees their area and their clock pins.
+source flow/spares.tcl
+place_spare_groups flow/dedup_top/spares.json $reports/spares.json
+
 # repair
 # The fan-out limit gives scan_en and the resets their buffer trees.
 estimate_parasitics -placement
