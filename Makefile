@@ -142,7 +142,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call pnr_run,flow/dedup_top/cts.tcl,$(TOP)/cts.log)
 
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
-	@$(STAMP) $@ $< flow/dedup_top/corners.tcl flow/dedup_top/route.tcl constraints/dedup_top.func.sdc \
+	@$(STAMP) $@ $< flow/dedup_top/corners.tcl flow/dedup_top/route.tcl flow/vt_swap.tcl constraints/dedup_top.func.sdc \
 	  tools/tools.mk tools/dedup_top_hooks.tcl
 
 $(TOP)/route.odb: $(TOP)/route.stamp

@@ -41,6 +41,14 @@ detailed_route -output_drc $reports/drc.rpt -verbose 1
 # routes took out 1,879 buffers, and hold repair then broke setup at the
 # hub by 14 ps.
 top_routed_repair $platform/rcx_patterns.rules 30 5 $reports/drc_repair.rpt
+
+# the last misses: SLVT masters in place, on the final wires
+# The routed repair left a few egress and stream ends a few ps short,
+# where hold buffers on the ready path bar more buffering. A swap keeps
+# every cell in place and every wire as it is.
+source flow/vt_swap.tcl
+top_extract $platform/rcx_patterns.rules
+vt_swap_failing 0.010 0.005 8
 report_worst_slack -max -digits 1 > $reports/wns.rpt
 report_worst_slack -min -digits 1 > $reports/hold.rpt
 report_tns -digits 1 > $reports/tns.rpt
