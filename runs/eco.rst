@@ -9,10 +9,14 @@ synthesis with the frozen final netlist by register name, copies the cones
 of new and changed registers, cut at registers, ports and nets that equal
 a net of the frozen netlist (the lane hashes among them), and checks every
 register input of the edited netlist against the new synthesis by random
-simulation before it writes the edits. The stage reads the sign-off
-parasitics, places the new cells between their neighbours with every frozen
-cell locked, stitches the new scan flops onto four chain ends, repairs,
-routes the changed nets incrementally, fills and writes the GDS.
+simulation before it writes the edits. Spare cells are no part of the
+comparison, so the edits keep every one of them. The stage times the
+frozen database on the flow's own extraction (up to release 1.0 it read the
+frozen sign-off's parasitics where they existed), places the new cells
+between their neighbours with every frozen cell locked, stitches the new
+scan flops onto four chain ends, repairs, routes the changed nets
+incrementally, fills and writes the GDS. The runs below up to release 1.0
+are of the frozen layout without spares. Release 1.1's run is at the end.
 
 Runs
 ----

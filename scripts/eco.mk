@@ -45,7 +45,6 @@ eco-synth: $(ECO_ENGINE)/synth/netlist.v
 .PHONY: eco-engine eco-views-engine eco-spef-engine
 ECO_EDITS := $(ECO_ENGINE)/eco/edits.tcl
 ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO_PARASITICS := $(wildcard $(addprefix build/signoff/dedup_engine/parasitics/,SS.spef TT.spef FF.spef))
 # ECO_RESUME=edited, placed or routed starts the stage from the database
 # saved after that step.
 ECO_RESUME ?=
@@ -62,8 +61,8 @@ $(ECO_EDITS): $(ECO_ENGINE)/edits.stamp
 	  --report-out $(ECO_ENGINE)/reports/scan_chains.json --summary $(ECO_ENGINE)/eco/summary.txt
 
 $(ECO_ENGINE)/final.stamp: $(ECO_EDITS) FORCE
-	@$(STAMP) $@ $< $(ENGINE)/final/final.odb $(ECO_PARASITICS) flow/common.tcl tools/layout_hooks.tcl \
-	  flow/dedup_engine/eco.tcl tools/eco_hooks.tcl flow/dedup_engine/shift_holds.tcl flow/dedup_engine/merge_gds.py \
+	@$(STAMP) $@ $< $(ENGINE)/final/final.odb flow/common.tcl tools/layout_hooks.tcl \
+	  flow/dedup_engine/eco.tcl flow/vt_swap.tcl tools/eco_hooks.tcl flow/dedup_engine/shift_holds.tcl flow/dedup_engine/merge_gds.py \
 	  constraints/dedup_engine.func.sdc tools/tools.mk
 
 $(ECO_ENGINE)/final/final.gds: $(ECO_ENGINE)/final.stamp

@@ -6,6 +6,7 @@
 set corners {SS TT FF}
 source flow/common.tcl
 source tools/eco_hooks.tcl
+source flow/vt_swap.tcl
 set eco [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/dedup_engine_eco"}]
 set steps $eco/steps
 set reports $eco/final/reports
@@ -180,57 +181,6 @@ proc free_failing_cones {} {
   puts "eco: [llength $failing] failing register inputs, [llength $cells] frozen cells freed in their cones"
 }
 
-# VT swap of the cells on paths that still miss after the routed repair.
-# Each such cell whose master is LVT or RVT takes the SLVT master of the
-# same cell: the kit's LVT, RVT and SLVT cells differ only in their
-# implant layers, so no cell moves and no wire changes. A cell whose own
-# hold slack is below the hold bound keeps its master. Rounds go on while
-# paths within the setup margin still have cells to swap.
-proc vt_swap_failing {setup_margin hold_bound rounds} {
-  set db [ord::get_db]
-  set block [ord::get_db_block]
-  set total 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin]
-    if {![llength $ends]} break
-    set cells [dict create]
-    foreach end $ends {
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port]} continue
-        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
-      }
-    }
-    set swapped 0
-    set kept 0
-    foreach name [dict keys $cells] {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} continue
-      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base vt]} continue
-      set drives_clock 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { set drives_clock 1 }
-      }
-      if {$drives_clock} continue
-      set master [$db findMaster ${base}_ASAP7_75t_SL]
-      if {$master eq "NULL"} continue
-      set hold_slack 1e9
-      foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-        set slack [get_property $pin slack_min]
-        if {$slack ne "" && $slack < $hold_slack} { set hold_slack $slack }
-      }
-      if {$hold_slack < $hold_bound} { incr kept; continue }
-      $inst swapMaster $master
-      incr swapped
-    }
-    puts "eco: vt swap round $round, [llength $ends] ends within [expr {$setup_margin * 1000}] ps, $swapped cells to SLVT, $kept kept for hold"
-    incr total $swapped
-    if {!$swapped} break
-  }
-  puts "eco: vt swap, $total cells to SLVT"
-}
-
 # Legalization that moves only the cells a step added or resized: every
 # other placed cell is locked around it.
 proc legalize_new {snapshot} {
@@ -252,16 +202,10 @@ if {$start == 0} {
   read_db build/dedup_engine/final/final.odb
   read_constraints
 
-  # timing at the start, on the sign-off parasitics where a whole sign-off
-  # of the frozen engine left them, else on the flow's own extraction (CI)
-  set signoff_spef build/signoff/dedup_engine/parasitics
-  if {[file exists $signoff_spef/SS.spef]} {
-    foreach name $corners {
-      read_spef -corner $name $signoff_spef/$name.spef
-    }
-  } else {
-    extract_for_timing $platform/rcx_patterns.rules
-  }
+  # timing at the start, on the flow's own extraction
+  # Nothing from an earlier sign-off run is read, so the stage gives the
+  # same database whatever ran before it.
+  extract_for_timing $platform/rcx_patterns.rules
   timing_reports start
 
   # edits
@@ -424,20 +368,10 @@ if {$start <= 2} {
   if {$start == 2} { set touched [read_list $steps/placed.nets] }
 
   # detailed route of the changed nets
-  # Their old wires are taken off, so that the router draws them anew
-  # along the new guides. Every other net keeps its wires.
-  set block [ord::get_db_block]
-  set cleared 0
-  foreach name $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  puts "eco: wires of $cleared nets taken off, [llength $touched] nets to route"
+  # The incremental global routes above have already taken the old wires
+  # off every net that they routed again, so the router draws those nets
+  # anew along the new guides. Every other net keeps its wires.
+  puts "eco: [llength $touched] nets to route"
   detailed_route -output_drc $eco/eco_reports/drc_first.rpt -verbose 1
 
   # repair on extracted wires, with the frozen route's margins
