@@ -92,6 +92,96 @@ resets are held released.
      - registered at the edge
      - 2.5 ns
 
+Clock latency
+~~~~~~~~~~~~~
+
+The port budgets of each clock count from one reference register, the one
+whose arrival lies nearest the mean arrival of the top's own registers of
+that clock at every corner. The hand-off constraints name it with
+``-reference_pin``, so a timer that reads them with the hand-off
+parasitics finds its latency by itself, and ``sdc/read_check.rpt`` in
+each set lists that latency at every corner. A chip register that talks
+to the block should see its clock about as late as the block's registers
+at that interface, because any difference comes off the port budget.
+
+The table gives the insertion delay from the block's clock pins to the
+registers that the ports fan out to or in from, and to the register that
+flat timing counts the ports from. Each register counts midway between
+its early and late arrival. The ring output registers lie in the last
+engine.
+
+.. clock latency table begin
+   Written by scripts/latency_table.py from the flat timing reports.
+
+Measured by ``make flat-timing`` on the release layout (``33fc9ca``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Registers
+     - SS min, mean, max (ps)
+     - FF min, mean, max (ps)
+   * - ``s_axis_*`` inputs
+     - ``core_clk``
+     - 308
+     - 617.7, 625.9, 633.9
+     - 381.3, 384.7, 389.1
+   * - ``s_axis_tready``
+     - ``core_clk``
+     - 2
+     - 618.7, 621.8, 624.9
+     - 384.1, 384.9, 385.7
+   * - ``m_axis_tready``
+     - ``core_clk``
+     - 80
+     - 610.4, 614.9, 620.5
+     - 381.4, 384.7, 388.4
+   * - ``m_axis_*`` outputs
+     - ``core_clk``
+     - 72
+     - 610.4, 615.0, 620.5
+     - 381.4, 384.7, 388.4
+   * - ``ring_in_*``
+     - ``ring_clk``
+     - 51
+     - 477.4, 478.7, 481.0
+     - 302.5, 303.4, 304.2
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - 9, in the last engine
+     - 472.2, 473.4, 474.2
+     - 303.7, 304.0, 304.4
+   * - reference register of flat timing
+     - ``core_clk``
+     - 1
+     - 623.0
+     - 385.9
+   * - reference register of flat timing
+     - ``ring_clk``
+     - 1
+     - 478.4
+     - 303.4
+
+With the ECO engine (``make flat-timing-eco``) these rows differ, and the others are the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Registers
+     - SS min, mean, max (ps)
+     - FF min, mean, max (ps)
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - 9, in the last engine
+     - 473.0, 482.5, 487.1
+     - 304.8, 308.6, 310.9
+
+.. clock latency table end
+
 Resets
 ------
 

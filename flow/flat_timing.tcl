@@ -153,3 +153,52 @@ close $handle
 if {$worst_skew > $skew_limit} {
   error "flat_timing: boundary skew $worst_skew ps over the limit of $skew_limit ps"
 }
+
+# clock latency at the top's interfaces
+# Each register counts midway between its early and late arrival, as the
+# port budgets do. The ring's output registers are those of the last
+# engine, so registers inside an engine are counted apart. The reference
+# registers that the top's budgets count from are listed last.
+proc latency {clock clock_pin} {
+  with_output_to_variable text { report_arrival -digits 3 $clock_pin }
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "flat_timing: no rising $clock arrival at [get_full_name $clock_pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+set interfaces {
+  ingress core_clk {s_axis_*}
+  egress core_clk {m_axis_*}
+  ring ring_clk {ring_in_* ring_out_*}
+}
+set handle [open $reports/interface_latency_$corner.rpt w]
+puts $handle "clock latency from the clock ports at $corner (ps)"
+puts $handle [format "%-10s %-7s %-9s %9s %7s %8s %8s %8s" interface ports clock registers engines min mean max]
+foreach {interface clock patterns} $interfaces {
+  foreach direction {input output} {
+    set ports [get_ports -quiet $patterns -filter "direction == $direction"]
+    if {![llength $ports]} continue
+    set ends {}
+    foreach port $ports {
+      if {$direction eq "output"} {
+        lappend ends {*}[get_fanin -to $port -startpoints_only -flat]
+      } else {
+        lappend ends {*}[get_fanout -from $port -endpoints_only -flat]
+      }
+    }
+    set clock_pins [register_clock_pins $ends]
+    if {![llength $clock_pins]} {
+      error "flat_timing: no registers found at the $interface ${direction}s"
+    }
+    set times [lmap pin $clock_pins {latency $clock $pin}]
+    set inside [llength [lsearch -all [lmap pin $clock_pins {get_full_name $pin}] u_engine_*]]
+    puts $handle [format "%-10s %-7s %-9s %9d %7d %8.1f %8.1f %8.1f" $interface [dict get {input in output out} $direction] \
+      $clock [llength $times] $inside [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+foreach clock {core_clk ring_clk} {
+  set time [latency $clock [get_pins [dict get $::port_reference_pins $clock]]]
+  puts $handle [format "%-10s %-7s %-9s %9d %7d %8.1f %8.1f %8.1f" reference - $clock 1 0 $time $time $time]
+}
+close $handle

@@ -180,14 +180,4 @@ eco:
 	exit $$status
 
 # hand-off views of the frozen design and of the ECO
-HANDOFF := build/handoff
-handoff: handoff-frozen handoff-eco
-	  $(call check_spares,dedup_$$level,build/dedup_$$level/final/final.def,--clock-tree) || exit 1; \
-
-handoff-frozen: final-engine views-engine final-top views-top spef-engine spef-top flat-timing
-	python3 scripts/handoff.py --out $(HANDOFF)/frozen --engine $(ENGINE) --engine-views $(ENGINE)/views \
-	  --top $(TOP) --top-views $(TOP)/views --top-gds $(TOP)/final/final.gds --flat build/flat
-
-handoff-eco: eco-build views-top-eco spef-engine_eco spef-top flat-timing-eco
-	python3 scripts/handoff.py --out $(HANDOFF)/eco --engine $(ECO_ENGINE) --engine-views $(ECO_ENGINE)/views \
-	  --top $(TOP) --top-views $(ECO_TOP)/views --top-gds $(ECO_TOP)/final/final.gds --flat build/flat_eco
+include scripts/handoff.mk
