@@ -265,3 +265,50 @@ read the engines' current again, lumped as before, and failed:
 So the tool has the same fault, the row is back in ``signoff/pending``, and our
 own check (``make ir-top``) still stands in: 1.71% VDD and 1.79% VSS at the
 top, 2.09% and 2.48% with the engine's own drop.
+
+Supply and via ends on the release layout
+-----------------------------------------
+
+The supply is read from the runs, not given on the command line. The
+check takes the Liberty files that a run's power step read (the run's
+``power/power.tcl``), which are those of the typical corner that the
+sign-off's power check uses, and every one of them must state the same
+``nom_voltage``. The top run's 18 files and the engine run's 17 all
+give 0.7 V, and an engine run must be at the top's supply. On the release
+build the figures are as before: 1.715% VDD and 1.787% VSS at the top,
+1.735% and 1.815% with the ECO engine.
+
+The check also reports 23,890 via ends on no wire for VDD and 25,180 for
+VSS. They are the M4 ends of the stacks that join each spine rail to the
+M5 straps, one stack at every crossing, 11,945 on VDD and 12,590 on VSS.
+A stack is ``VIA23_1_3_36_36``, ``VIA34_1_2_58_52`` and
+``VIA45_1_2_58_58`` at one point. The DEF gives its M3 step a short patch
+(``SHAPE DRCFILL``, 90 x 34 nm) that the check reads as a wire, but on M4
+the only metal is the two vias' own pads, so the top end of the V3 via
+and the bottom end of the V4 via land on no wire.
+
+The layout joins them, since the V3 via's M4 pad (92 x 24 nm) lies inside
+the V4 via's (104 x 24 nm) at the same point. The model joins them as
+well, because both ends take the same grid point, so each stack is its
+two via resistances in series. The check now counts such ends apart from
+ends that meet nothing, and every one of them here meets another via's
+end (0 alone). With each V4 via moved by 1 nm in a copy of the DEF the
+ends no longer meet, and the check stops with "69856 loads are not
+connected to any bump", so the stacks are the spine's only way from its
+rails to M5 and the model does carry them.
+
+.. list-table:: Bad inputs to the supply and via reading, release build
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - Top run without its power script
+     - error: missing file ``power/power.tcl``
+   * - One Liberty file of the list without ``nom_voltage``
+     - error: the file states no ``nom_voltage``
+   * - One slow-corner file (0.63 V) among the typical ones
+     - error: Liberty at 0.63 V and 0.7 V
+   * - Engine run read at the fast corner (0.77 V)
+     - error: the engine run is at 0.77 V and the top run at 0.7 V
+   * - Every V4 via of the stacks moved by 1 nm
+     - error: 69,856 loads not connected to any bump

@@ -2,6 +2,7 @@
 """Static IR drop of a supply grid read from a DEF, from its bumps to every load."""
 import argparse
 import csv
+import gzip
 import json
 import re
 import sys
@@ -336,6 +337,50 @@ def analyse(grid, sources, load_nodes, load_amps):
     return drop, delivered
 
 
+# supply
+
+def liberty_voltage(path):
+    """nom_voltage of a Liberty file, from its library header."""
+    path = Path(path)
+    if not path.is_file():
+        fail(f"missing Liberty file {path}")
+    opener = gzip.open if path.suffix == ".gz" else open
+    with opener(path, "rt") as handle:
+        for line in handle:
+            match = re.match(r"\s*nom_voltage\s*:\s*([-+.\deE]+)\s*;", line)
+            if match:
+                return float(match.group(1))
+            if re.match(r"\s*cell\s*\(", line):
+                break
+    fail(f"{path} states no nom_voltage")
+
+
+def run_supply(run):
+    """Supply of the corner that a run's power step read: the nominal voltage of its Liberty files.
+
+    Every file must state the same voltage, so a run that mixed corners fails.
+    """
+    script = read_text(Path(run) / "power" / "power.tcl")
+    match = re.search(r"^set ::so::libs \[list (.*)\]\s*$", script, re.M)
+    libraries = re.findall(r'"([^"]+)"', match.group(1)) if match else []
+    if not libraries:
+        fail(f"{run}/power/power.tcl names no Liberty files")
+    voltages = {}
+    for path in libraries:
+        voltages.setdefault(liberty_voltage(path), []).append(Path(path).name)
+    if len(voltages) != 1:
+        fail(f"{run}/power/power.tcl reads Liberty at " +
+             ", ".join(f"{volts} V ({names[0]})" for volts, names in sorted(voltages.items())))
+    corner = None
+    report = Path(run) / "report.json"
+    if report.is_file():
+        for item in json.loads(report.read_text()).get("checks", {}).get("power", {}).get("items", []):
+            found = re.search(r"\bcorner (\S+)", item.get("text", ""))
+            if item.get("name") == "total" and found:
+                corner = found.group(1)
+    return next(iter(voltages)), len(libraries), corner
+
+
 # loads
 
 def run_power(run, supply_names):
@@ -451,17 +496,22 @@ def check_net(args, text, net, sheet, per_cut, routing, vias, components, sizes,
     grid.join_overlaps()
 
     # vias
-    loose = 0
+    # An end on no wire still joins any other via end at the same place,
+    # as in a stack whose middle layer is only the vias' own pads, so such
+    # ends are counted apart from the ends that touch nothing.
+    ends, bare = {}, []
     for name, x, y in placed:
         bottom, cut, top, count, _ = vias[name]
         if bottom == routing[0]:
             continue
         if cut not in per_cut:
             fail(f"no via resistance for {cut}")
-        low = grid.land(bottom, x, y)
-        high = grid.land(top, x, y)
-        loose += (low is None) + (high is None)
+        for layer in (bottom, top):
+            ends[(layer, x, y)] = ends.get((layer, x, y), 0) + 1
+            if grid.land(layer, x, y) is None:
+                bare.append((layer, x, y))
         grid.resistor(grid.point(bottom, x, y), grid.point(top, x, y), per_cut[cut] / count)
+    stacked = sum(1 for key in bare if ends[key] > 1)
 
     # bumps
     sources = []
@@ -536,7 +586,8 @@ def check_net(args, text, net, sheet, per_cut, routing, vias, components, sizes,
     load_drop = drop[load_nodes]
     worst = int(np.argmax(load_drop)) if len(load_drop) else None
     result = {"net": net, "kind": kind, "points": len(grid.keys),
-              "resistors": int(sum(len(e[0]) for e in grid.edges)), "loose_via_ends": loose,
+              "resistors": int(sum(len(e[0]) for e in grid.edges)), "bare_via_ends": len(bare),
+              "stacked_via_ends": stacked,
               "amps": float(load_amps.sum()), "delivered": float(delivered)}
     if worst is not None:
         layer, x, y = where[int(load_nodes[worst])]
@@ -570,7 +621,6 @@ def main(argv):
                         help="CELL=LEF,RUN,LIMITS of a hardened block placed in the level")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--cell-lef", action="append", default=[])
-    parser.add_argument("--supply", type=float, required=True)
     parser.add_argument("--nets", default="VDD,VSS")
     parser.add_argument("--resistance", action="append", default=[], help="LAYER=OHMS, per square or per cut")
     parser.add_argument("--lump-blocks", action="store_true",
@@ -580,6 +630,7 @@ def main(argv):
     started = time.time()
 
     try:
+        args.supply, libraries, corner = run_supply(args.run)
         sheet, per_cut, origin, routing, cuts = kit_resistance(args.platform, args.resistance)
         config = tomllib.loads(read_text(args.config))
         nets = args.nets.split(",")
@@ -593,6 +644,9 @@ def main(argv):
         for item in args.block:
             cell, paths = item.split("=")
             lef, run, limits = paths.split(",")
+            supply = run_supply(run)[0]
+            if supply != args.supply:
+                fail(f"{run} is at {supply} V and {args.run} at {args.supply} V")
             lef_text = read_text(lef)
             size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", lef_text, re.M)
             block = {"size": (float(size.group(1)), float(size.group(2))), "pins": {}, "shares": {}, "own": {},
@@ -616,7 +670,8 @@ def main(argv):
         print("resistance: " + ", ".join(f"{layer} {sheet[layer]:.3f} ohm/sq ({origin[layer]})"
                                           for layer in routing if layer in sheet and layer.startswith("M")))
         print("            " + ", ".join(f"{layer} {per_cut[layer]:.1f} ohm/cut" for layer in cuts if layer in per_cut))
-        print(f"power: {total_watts * 1000:.3f} mW in all, supply {args.supply} V")
+        print(f"power: {total_watts * 1000:.3f} mW in all, supply {args.supply} V, the nom_voltage of the "
+              f"{libraries} Liberty files of the run's power step" + (f" (corner {corner})" if corner else ""))
         for name, (cell, x, y, orientation) in sorted(components.items()):
             if cell in blocks:
                 scale = watts[name] / (blocks[cell]["report"]["power_mw"] / 1000)
@@ -629,7 +684,9 @@ def main(argv):
             result = check_net(args, text, net, sheet, per_cut, routing, vias, components, sizes, blocks, watts)
             print(f"{net}: {result['points']} points, {result['resistors']} resistors, "
                   f"{len(args.sources[net])} bumps, {result['amps']:.4f} A drawn, {result['delivered']:.4f} A "
-                  f"delivered, {result['loose_via_ends']} via ends on no wire")
+                  f"delivered, {result['bare_via_ends']} via ends on no wire "
+                  f"({result['stacked_via_ends']} on another via's end, "
+                  f"{result['bare_via_ends'] - result['stacked_via_ends']} alone)")
             if result["worst"]:
                 name, layer, x, y = result["worst"]
                 print(f"  top     {result['top_pct']:.3f} % (at most {top_limit}) worst at {name} "
