@@ -92,32 +92,89 @@ equiv-top:
 	$(call equiv_run,dedup_top,$(EQUIV_TOP_NETLIST),$(TOP)/synth/stages,build/equiv/dedup_top,$(EQUIV_TOP_OPTIONS))
 
 # CI
-# The layout stages run one at a time in this order, because the top reads
-# the engine's views with no make dependency on them. The early sign-off
-# reads the placed DEF of each level in CI_LEVELS.
-CI_FLOW_TARGETS ?= place-engine cts-engine route-engine final-engine views-engine \
-                   place-top cts-top route-top final-top
+# The steps run side by side on two sets of cores, each step pinned to its
+# set with a fixed thread count. The layout's cores (PNR_CPUS) take the
+# layout stages one at a time, because the top reads the engine's views with
+# no make dependency on them, then the ECO stage and the engine benches.
+# CI_CPUS take the RTL checks, the top benches, which are the longest, and
+# the checks of each level once its layout is done. Every step's start,
+# seconds and exit status go to CI_TIMES.
+CI_TIMES := build/ci_times.txt
+CI_CPUS ?= 8-14
+CI_JOBS ?= 8
+CI_TOP_BENCH_JOBS ?= 3
+CI_ENGINE_BENCH_JOBS ?= 4
+CI_EARLY_JOBS ?= 2
 CI_LEVELS ?= engine top
 
+.PHONY: ci ci-steps ci-rtl ci-eco-src ci-bench-top ci-bench-top-eco ci-flow-engine ci-flow-top ci-eco-engine \
+        ci-bench-engine ci-bench-engine-eco ci-checks-engine ci-checks-top ci-checks-eco early-engine early-top
+
 ci:
-	$(MAKE) unit
-	$(MAKE) model-test
-	$(MAKE) xcheck
-	$(MAKE) -j 2 bench-engine bench-top
-	$(MAKE) eco-src
-	$(MAKE) -j 2 bench-engine-eco bench-top-eco
-	for target in $(CI_FLOW_TARGETS); do $(MAKE) $$target || exit 1; done
-	for level in $(CI_LEVELS); do \
-	  signoff run signoff/dedup_$$level.toml --early build/dedup_$$level/place.def \
-	    --out build/signoff/early-$$level || exit 1; \
+	@mkdir -p build
+	@printf '%-20s %7s %7s %5s\n' step start seconds exit > $(CI_TIMES)
+	@start=$$(date +%s); status=0; \
+	  $(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps CI_START=$$start || status=$$?; \
+	  printf '%-20s %7d %7d %5d\n' ci 0 $$(($$(date +%s) - start)) $$status >> $(CI_TIMES); \
+	  cat $(CI_TIMES); exit $$status
+
+# ci_run(cores, goals, variables): one make a goal, in turn, each timed
+define ci_run
+	+@for goal in $(2); do \
+	  echo "ci: $$goal starts"; start=$$(date +%s); status=0; \
+	  taskset -c $(1) $(MAKE) $$goal $(3) || status=$$?; \
+	  printf '%-20s %7d %7d %5d\n' $$goal $$((start - $(CI_START))) $$(($$(date +%s) - start)) $$status >> $(CI_TIMES); \
+	  [ $$status -eq 0 ] || exit $$status; \
 	done
-	$(MAKE) eco-synth eco-engine
-	$(MAKE) equiv-engine
-	$(MAKE) equiv-top
-	$(MAKE) equiv-engine-eco
-	$(MAKE) scan-shift-engine scan-shift-top scan-shift-eco
-	$(MAKE) check-floorplan check-floorplan-top
-	$(MAKE) check-flow check-flow-eco
+endef
+
+ci-steps: ci-rtl ci-bench-top ci-bench-top-eco ci-bench-engine ci-bench-engine-eco \
+          ci-checks-engine ci-checks-top ci-checks-eco
+
+# RTL only
+ci-rtl:
+	$(call ci_run,$(CI_CPUS),unit model-test xcheck)
+
+# The patched copy is made once, before any step that reads it.
+ci-eco-src:
+	$(call ci_run,$(CI_CPUS),eco-src)
+
+ci-bench-top:
+	$(call ci_run,$(CI_CPUS),bench-top,SIGNOFF_JOBS=$(CI_TOP_BENCH_JOBS))
+
+ci-bench-top-eco: ci-eco-src
+	$(call ci_run,$(CI_CPUS),bench-top-eco,SIGNOFF_JOBS=$(CI_TOP_BENCH_JOBS))
+
+# layout, the ECO stage and the engine benches
+ci-flow-engine:
+	$(call ci_run,$(PNR_CPUS),place-engine cts-engine route-engine final-engine views-engine)
+
+ci-flow-top: ci-flow-engine
+	$(call ci_run,$(PNR_CPUS),place-top cts-top route-top final-top)
+
+ci-eco-engine: ci-flow-top ci-eco-src
+	$(call ci_run,$(PNR_CPUS),eco-synth eco-engine)
+
+ci-bench-engine: ci-eco-engine
+	$(call ci_run,$(PNR_CPUS),bench-engine,SIGNOFF_JOBS=$(CI_ENGINE_BENCH_JOBS))
+
+ci-bench-engine-eco: ci-eco-engine
+	$(call ci_run,$(PNR_CPUS),bench-engine-eco,SIGNOFF_JOBS=$(CI_ENGINE_BENCH_JOBS))
+
+# checks of each level once its layout is done
+ci-checks-engine: ci-flow-engine
+	$(call ci_run,$(CI_CPUS),early-engine equiv-engine scan-shift-engine check-floorplan)
+
+ci-checks-top: ci-flow-top
+	$(call ci_run,$(CI_CPUS),early-top equiv-top scan-shift-top check-floorplan-top check-flow)
+
+ci-checks-eco: ci-eco-engine
+	$(call ci_run,$(CI_CPUS),equiv-engine-eco scan-shift-eco check-flow-eco)
+
+# early sign-off of a placed level
+early-engine early-top: early-%:
+	signoff run signoff/dedup_$*.toml -j $(CI_EARLY_JOBS) --early build/dedup_$*/place.def \
+	  --out build/signoff/early-$*
 
 # router violations and slack of each routed level, against signoff/pending
 check-flow:
@@ -125,6 +182,7 @@ check-flow:
 	  python3 scripts/check_flow.py --level dedup_$$level --reports build/dedup_$$level/final/reports \
 	    --setup-report build/dedup_$$level/final/reports/wns.rpt \
 	    --hold-report build/dedup_$$level/final/reports/hold.rpt || exit 1; \
+	  $(call check_spares,dedup_$$level,build/dedup_$$level/final/final.def,--clock-tree) || exit 1; \
 	done
 
 # flat timing of the top with the engines' netlists and parasitics
@@ -145,6 +203,28 @@ flat-timing: spef-engine spef-top
 check-vt:
 	python3 scripts/check_vt.py build/dedup_engine/final/final.v build/dedup_top/final/final.v
 
+# Python packages of the scripts, each installed for python3 when its
+# import fails. pip installs into the active virtual environment, or else
+# into the user's site. Debian's python3 refuses even a user install unless
+# PIP_BREAK_SYSTEM_PACKAGES is set, and a user install leaves the system's
+# own packages as they are.
+PYTHON_PACKAGES := numpy:numpy scipy:scipy klayout.db:klayout
+
+.PHONY: python-deps
+python-deps:
+	@python3 -c 'import sys; sys.exit(sys.version_info < (3, 11))' \
+	  || { echo "python-deps: python3 must be 3.11 or later, for tomllib"; exit 1; }
+	@for pair in $(PYTHON_PACKAGES); do \
+	  module=$${pair%%:*}; package=$${pair#*:}; \
+	  python3 -c "import $$module" 2> /dev/null && continue; \
+	  python3 -m pip --version > /dev/null 2>&1 \
+	    || { echo "python-deps: $$package is missing and python3 has no pip"; exit 1; }; \
+	  place=$$(python3 -c 'import sys; print("" if sys.prefix != sys.base_prefix else "--user")'); \
+	  echo "python-deps: installing $$package for $$(command -v python3)"; \
+	  PIP_BREAK_SYSTEM_PACKAGES=1 python3 -m pip install --quiet $$place $$package || exit 1; \
+	  python3 -c "import $$module" || exit 1; \
+	done
+
 # whole sign-off of every level from a clean build, the ECO included, then
 # the project's own checks. The frozen engine's run comes first, since the
 # ECO stage starts from its parasitics, and the ECO engine's run comes
@@ -155,7 +235,7 @@ ECO_CHECKS := check-top-eco-frozen ir-top-eco xcheck-eco scan-shift-eco flat-tim
 
 .PHONY: signoff eco
 signoff:
-	$(MAKE) final-engine views-engine final-top
+	$(MAKE) python-deps final-engine views-engine final-top
 	status=0; \
 	signoff run signoff/dedup_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/dedup_engine || status=1; \
 	$(MAKE) eco-build || status=1; \
