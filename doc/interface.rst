@@ -288,9 +288,12 @@ Where requests meet
      - Outcome
    * - Two lookups to one set of one shard
      - The shard serves one lookup at a time, and the second sees the
-       first one's update. The order between engines is set by a
-       round-robin arbiter and is not visible, except through the
-       descriptors.
+       first one's update. The order between engines follows the turns
+       below and is visible only through the descriptors.
+   * - Lookups of several engines waiting for one shard
+     - The shard takes them in turn, starting with the engine after the
+       one it took last (engine 0 follows engine 3). Lookups that reach
+       the hub in the same cycle are ordered the same way.
    * - One new digest from two engines at once
      - The first lookup served allocates and leaves as a literal, the
        second leaves as a reference to it.
@@ -455,7 +458,16 @@ two ``ring_clk`` cycles after ``ring_rst_n`` rises.
 
 Counters are 32 bits and wrap. They are copied to the ring domain
 continuously, and a read returns a value at most 16 ``ring_clk`` cycles
-old.
+old, except around a core reset.
+
+A core reset stops the copy, and the ring keeps the counts it took last.
+A read during the reset returns those counts, as they stood at most 16
+``ring_clk`` cycles before the reset started, however long it lasts. For
+up to 16 ``ring_clk`` cycles after the reset ends a read can still return
+them, and later reads return the counts since the reset. For example,
+``DESCRIPTORS`` read in the middle of a long core reset gives the number of
+descriptors sent up to the reset, and from 16 ``ring_clk`` cycles after
+the reset it reads 0 until the ingress is enabled again.
 
 Configuration reaches the core after a write, in at most 16 ``ring_clk``
 cycles. After a core reset the ring nodes send every register to the core

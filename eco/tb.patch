@@ -1,6 +1,6 @@
 diff -ruN a/tb/dedup_ref_pkg.sv b/tb/dedup_ref_pkg.sv
---- a/tb/dedup_ref_pkg.sv	2026-12-24 16:45:44.037023903 +0000
-+++ b/tb/dedup_ref_pkg.sv	2026-12-24 16:59:14.602716067 +0000
+--- a/tb/dedup_ref_pkg.sv	2026-12-25 10:36:18.898705335 +0000
++++ b/tb/dedup_ref_pkg.sv	2026-12-25 10:36:18.901898933 +0000
 @@ -7,6 +7,8 @@
    localparam int MAX_CHUNK = 2048;
    localparam bit [31:0] SEED_DEFAULT = 32'h243F_6A88;
@@ -11,8 +11,8 @@ diff -ruN a/tb/dedup_ref_pkg.sv b/tb/dedup_ref_pkg.sv
  
    typedef struct {
 diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
---- a/tb/dedup_tb.sv	2026-12-24 16:45:44.036864524 +0000
-+++ b/tb/dedup_tb.sv	2026-12-24 17:37:23.240601941 +0000
+--- a/tb/dedup_tb.sv	2026-12-25 10:36:18.898575461 +0000
++++ b/tb/dedup_tb.sv	2026-12-25 10:36:18.901955329 +0000
 @@ -17,6 +17,8 @@
    localparam bit [7:0] REG_CHUNKS = 8'h04;
    localparam bit [7:0] REG_HITS = 8'h05;
@@ -35,15 +35,15 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
    bit           reg_enable;
    int           cores [4];
    int unsigned  next_job_id;
-@@ -279,6 +285,7 @@
-           if (trace_on) trace_note(m_axis_tdata);
+@@ -288,6 +294,7 @@
+           if (turn_watch) turn_words.push_back(m_axis_tdata);
            descriptors_accepted++;
            if (m_axis_tdata[44]) hits_accepted++;
 +          if (spread_on && !m_axis_tdata[45]) spread_lengths.push_back(int'(m_axis_tdata[43:32]));
            last_descriptor_cycle = core_cycle;
          end else begin
            egress_pending = 1;
-@@ -319,6 +326,8 @@
+@@ -328,6 +335,8 @@
          for (int e = 0; e < 4; e++) begin
            reg_seed[e] = SEED_DEFAULT;
            reg_mask[e] = MASK_DEFAULT;
@@ -52,7 +52,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
          end
          reg_enable = 0;
        end
-@@ -423,6 +432,8 @@
+@@ -432,6 +441,8 @@
      end
      if (node > 0 && address == REG_SEED) reg_seed[node - 1] = value;
      if (node > 0 && address == REG_MASK) reg_mask[node - 1] = value;
@@ -61,7 +61,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
      ring_burst(packets, replies);
      check_reply(packets[0], replies[0], 1, value, 1);
    endtask
-@@ -483,21 +494,43 @@
+@@ -492,21 +503,43 @@
      ring_burst(packets, replies);
      foreach (packets[p]) check_reply(packets[p], replies[p], 1, packets[p][47:16], 1);
      ring_cycles(20);
@@ -108,7 +108,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
      ring_phase = rng.range(0, 4999) / 1000.0;
      fork
        begin
-@@ -519,7 +552,7 @@
+@@ -528,7 +561,7 @@
      job_record job = new(next_job_id, tid);
      next_job_id = (next_job_id + 1) % 65536;
      job.data = data;
@@ -117,7 +117,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
      sb.add(job);
      return job;
    endfunction
-@@ -627,6 +660,8 @@
+@@ -636,6 +669,8 @@
        ring_expect(e + 1, REG_ID, 32'h4A44_4500 | e);
        ring_expect(e + 1, REG_SEED, seed_value[e]);
        ring_expect(e + 1, REG_MASK, mask_value[e]);
@@ -126,7 +126,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
      end
    endtask
  
-@@ -1021,7 +1056,7 @@
+@@ -1167,7 +1202,7 @@
    task automatic test_ring();
      bit [47:0] packets [$];
      bit [47:0] replies [$];
@@ -135,7 +135,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
      bit [31:0] value;
      byte unsigned data [$];
      job_record job;
-@@ -1046,8 +1081,8 @@
+@@ -1192,8 +1227,8 @@
        ring_expect(e + 1, REG_CHUNKS, 0);
        ring_expect(e + 1, REG_HITS, 0);
        ring_expect(e + 1, REG_BYTES, 0);
@@ -146,7 +146,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
      end
      foreach (unmapped[i]) begin
        for (int node = 0; node < 5; node++) ring_expect(node, unmapped[i], 0);
-@@ -1069,11 +1104,31 @@
+@@ -1215,11 +1250,31 @@
      for (int p = 0; p < 8; p++) check_reply(packets[p], replies[p], 1, packets[p][47:16], 1);
      for (int p = 8; p < 16; p++) check_reply(packets[p], replies[p], 1, values[p - 8], 1);
  
@@ -179,7 +179,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
            packets.push_back(packet(OP_WRITE, 0, node, 8'(a), rng.next()));
          end
        end
-@@ -1090,8 +1145,8 @@
+@@ -1236,8 +1291,8 @@
        ring_expect(e + 1, REG_SEED, values[2 * e]);
        ring_expect(e + 1, REG_MASK, values[2 * e + 1]);
        ring_expect(e + 1, REG_BYTES, 0);
@@ -190,7 +190,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
        ring_expect(e + 1, 8'h0C, 0);
        ring_expect(e + 1, 8'hFF, 0);
      end
-@@ -1125,6 +1180,7 @@
+@@ -1271,6 +1326,7 @@
      for (int e = 0; e < 4; e++) ring_expect(e + 1, REG_SEED, values[2 * e]);
  
      // seed and mask apply from the next job
@@ -198,7 +198,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
      configure(rng.next(), 32'hFF00_0000);
      ingress_run = 1;
      data.delete();
-@@ -1160,6 +1216,288 @@
+@@ -1306,6 +1362,288 @@
      check_counters();
    endtask
  
@@ -487,7 +487,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
    // core reset in mid-traffic
    task automatic recover_core(bit check_defaults);
      bit [31:0] value;
-@@ -1171,6 +1509,8 @@
+@@ -1317,6 +1655,8 @@
        for (int e = 0; e < 4; e++) begin
          ring_expect(e + 1, REG_SEED, reg_seed[e]);
          ring_expect(e + 1, REG_MASK, reg_mask[e]);
@@ -496,7 +496,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
        end
      end
    endtask
-@@ -1327,7 +1667,7 @@
+@@ -1589,7 +1929,7 @@
      wait_core_ready();
      expect_registers(defaults_seed, defaults_mask, 0);
      if (variant != 3) begin
@@ -505,7 +505,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
      end else begin
        configure(SEED_DEFAULT, MASK_DEFAULT);
      end
-@@ -1384,8 +1724,8 @@
+@@ -1646,8 +1986,8 @@
        do begin
          data.delete();
          random_bytes(rng.range(500, 900), data);
@@ -516,7 +516,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
        end while (old_chunks.size() == new_chunks.size() && old_chunks[0].length == new_chunks[0].length);
  
        packets.delete();
-@@ -1407,7 +1747,7 @@
+@@ -1669,7 +2009,7 @@
          end
        join
        foreach (packets[p]) check_reply(packets[p], replies[p], 1, packets[p][47:16], 1);
@@ -525,7 +525,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
        wait_core_ready();
        if (i % 4 == 0) expect_counters_zero();
        enable_ingress();
-@@ -1457,7 +1797,7 @@
+@@ -1719,7 +2059,7 @@
        word++;
        for (int i = 0; i < length; i++) job.data.push_back(case_jobs[word + i / 8][8 * (i % 8) +: 8]);
        word += (length + 7) / 8;
@@ -534,7 +534,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
        jobs.push_back(job);
      end
  
-@@ -1493,10 +1833,20 @@
+@@ -1755,10 +2095,20 @@
  
    // runs
    initial begin
@@ -556,7 +556,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
      rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
      sb = new();
      gear = new(SEED_DEFAULT);
-@@ -1504,6 +1854,8 @@
+@@ -1766,6 +2116,8 @@
      for (int e = 0; e < 4; e++) begin
        reg_seed[e] = SEED_DEFAULT;
        reg_mask[e] = MASK_DEFAULT;
@@ -565,7 +565,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
        cores[e] = 8;
      end
      ring_phase = rng.range(1, 4999) / 1000.0;
-@@ -1517,11 +1869,13 @@
+@@ -1779,11 +2131,13 @@
        end
      join_none
  
@@ -584,7 +584,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
      fork
        begin
          wait (core_cycle > limit_cycles);
-@@ -1530,7 +1884,7 @@
+@@ -1792,7 +2146,7 @@
        end
      join_none
  
@@ -593,7 +593,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
        "workload": test_workload();
        "backpressure": test_backpressure();
        "shapes": test_shapes();
-@@ -1543,7 +1897,8 @@
+@@ -1805,7 +2159,8 @@
        "directed": test_directed();
        "staging": test_staging();
        "timing": test_timing();
@@ -604,8 +604,8 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
  
      core_cycles(20);
 diff -ruN a/tb/gear_ref.svh b/tb/gear_ref.svh
---- a/tb/gear_ref.svh	2026-12-24 16:45:44.037068256 +0000
-+++ b/tb/gear_ref.svh	2026-12-24 16:59:14.601747882 +0000
+--- a/tb/gear_ref.svh	2026-12-25 10:36:18.898755519 +0000
++++ b/tb/gear_ref.svh	2026-12-25 10:36:18.901753961 +0000
 @@ -26,8 +26,31 @@
      return h;
    endfunction
@@ -649,8 +649,8 @@ diff -ruN a/tb/gear_ref.svh b/tb/gear_ref.svh
          item.length = n;
          item.is_final = (position == data.size() - 1);
 diff -ruN a/tb/job_record.svh b/tb/job_record.svh
---- a/tb/job_record.svh	2026-12-24 16:45:44.037153807 +0000
-+++ b/tb/job_record.svh	2026-12-24 16:59:14.602249593 +0000
+--- a/tb/job_record.svh	2026-12-25 10:36:18.898803919 +0000
++++ b/tb/job_record.svh	2026-12-25 10:36:18.901847837 +0000
 @@ -5,6 +5,8 @@
    int          tid;
    bit [31:0]   seed;
@@ -660,7 +660,7 @@ diff -ruN a/tb/job_record.svh b/tb/job_record.svh
    byte unsigned data[$];
    chunk_t      chunks[$];
    int          chunk_at[int];
-@@ -19,10 +21,12 @@
+@@ -20,10 +22,12 @@
      state = JOB_QUEUED;
    endfunction
  

@@ -193,6 +193,223 @@ second reset cycle, because ``take_valid`` is reset and a core reset lasts
 16 cycles, so that mutant is equivalent. Loading the snapshot during a
 core reset (``snapshot_link.sv:44``) makes counter reads during the reset
 return the cleared values instead of those from before it. The interface
-does not say which is right, and the RTL's stale values are older than the
-16 ``ring_clk`` cycles that the interface allows, so no test was written
-for it.
+now gives the RTL's behaviour, and the ``core_reset`` run checks it (see
+counter reads in a core reset below).
+
+Rule checks
+-----------
+
+The ``timing`` signatures show that something moved, but not which rule
+broke. Three checks now follow stated rules, and the signatures stay as a
+regression.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+     - Rule
+   * - Turns at a shard
+     - ``timing`` run, after batch 3
+     - lookups waiting for one shard are taken from the engine after the
+       one taken last (``interface.rst``, where requests meet)
+   * - Bank arbitration
+     - ``tb/unit/staging_banks_tb.sv`` (new) and ``tb/unit/staging_tb.sv``
+     - every bank serves the writer first and then one core by round
+       robin (``spec.rst``, staging)
+   * - Counter reads in a core reset
+     - ``core_reset`` run
+     - a read in a core reset returns the counts from before it, and one
+       from 16 ``ring_clk`` cycles after it the counts since (``interface.rst``,
+       the ring)
+
+Turns at a shard
+~~~~~~~~~~~~~~~~
+
+The bench puts each two-beat job on a known engine, since the first beats
+go out in TID order and each takes the lowest engine that holds no job.
+Engines 0 and 3 then look up one new shard-3 digest from jobs whose last
+beats are ``delta`` cycles apart, and the literal tells which lookup the
+shard took first. Just before each pair, engine 1 and then engine 3 are
+served at shard 3, or engine 1 and then engine 2. Engine 3's lookup must
+wait in the hub's output register while the shard is busy with engine 1's,
+because only then does the mutant at ``lookup_hub.sv:113`` clear its bit.
+The 56-byte job brings it to the hub two cycles after engine 1's, in the
+middle of the three cycles in which it waits.
+
+If the lookups tie, round robin gives the pair to engine 0 after engine 3
+and to engine 3 after engine 2. Over ``delta`` from -9 to 5, engine 0 must
+therefore start to win one step earlier after engine 3. The bench needs no
+cycle count of the engines for this, only the two switch points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Switch after engine 3
+     - Switch after engine 2
+     - Result
+   * - RTL, seeds 1 to 6 in Verilator and 1 to 3 in the simulator
+     - -2
+     - -1
+     - pass
+   * - ECO design (``make eco-src``)
+     - -2
+     - -1
+     - pass
+   * - ``lookup_hub.sv:113`` on a scratch copy, seeds 1 to 6
+     - -1
+     - -1
+     - fail
+
+The mutant runs were made with ``+trace_record``, so that the signatures
+were not what failed. On the sign-off's own netlist, mutant 107 of the top
+level's draw fails the same way with ``+trace_record``. The sweep adds
+16,600 cycles and 0.3 s to the ``timing`` run.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+The interface says nothing about the staging banks, and the top-level
+bench cannot look inside the engine. At the ports the mutant at
+``staging_banks.sv:99`` only moves a descriptor when it delays a word that
+core 7 of engine 0 needs at once from bank 2, such as the first word of a
+chunk, and the bench cannot arrange such a tie without a cycle model of
+the engine. The rule is therefore checked at the unit
+level. The new ``staging_banks_tb`` drives the writer and eight cores at
+random on rows 0 to 7 and checks every grant against the rule and every
+word three cycles later. In 40,000 cycles it sees about 58,000 contended
+bank cycles, 20,000 of them with core 7, and it fails on the mutant at
+cycle 66 (seed 1) and 61 (seed 2). The same check in ``staging_tb`` sees
+only about 200 contended cycles, in seed 1 none with core 7 at bank 2, so it
+passes on that mutant, but it fails on a fixed-priority arbiter. At the
+sign-off the mutant is still caught only by the ``timing`` signatures
+(batch 2 on the sign-off's netlist).
+
+The restart at ``sha256_core.sv:213`` breaks no ordering rule but the
+digest, which the scoreboard checks on every chunk. What is missing there
+is a stimulus with three requesters ahead of a core on one bank.
+
+Clock gate of a digest core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``core_reset`` run now lets every core go idle, holds a core reset of
+3,000 cycles, and sends 12 chunks to every engine, so that each core's
+first chunk after the reset is checked. With the mutant at
+``clock_gate.sv:14`` (engine 3, core 1) on a scratch copy it passes from
+the simulator's zero start and from all ones.
+
+No register behind the gate resets asynchronously. Every reset is
+synchronous, as the kit's scan flops require, so a gate held shut through
+the reset does keep these registers from resetting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers behind the gate
+     - Reset
+     - State of an idle core
+   * - ``busy``, ``done_valid``, ``run``, ``step``, ``tail``, ``head``,
+       ``load``, ``from_hash``, ``fold``, ``add_d``, ``add_c``, ``add_b``,
+       ``capture``, ``rd_req``, ``rd_done``
+     - synchronous, to 0
+     - 0, the reset value
+   * - ``rd_bank``, ``rd_row``, ``requested``, ``arrived``, ``block``,
+       ``remain``, ``retry``, ``round_last``
+     - synchronous, to 0
+     - the last chunk's values, loaded again by the next task
+   * - ``length``, ``job``, ``offset``, ``final_chunk``, ``record``,
+       ``word_count``, ``buffer``
+     - none
+     - loaded by the next task or word
+   * - ``a``, ``b``, ``c``, ``e``, ``f``, ``g``, ``hkw``, ``dhkw``,
+       ``k_reg``, ``hash`` (``sha256_round``), ``window``
+       (``sha256_schedule``)
+     - none
+     - loaded by the next task (``hash`` from the IV) or by its rounds
+
+The gate can only be shut while ``busy`` is 0, and an idle core already
+holds the reset value in every register of the first row. With the mutant,
+engine 3's core 1 kept ``rd_bank`` 3, ``rd_row`` 223, ``requested`` 13,
+``block`` 4 and ``round_last`` 1 through the reset, but the next task loads
+all of them before any is read, and the gate opens on ``task_valid`` so
+that the core sees that edge. A busy core has its gate open at the first
+reset edge, and all its registers reset together. The mutant therefore
+only differs from a power-up state with ``busy`` at 0 and another register
+of the first row at 1, which no reset leads to. The sign-off's mutant runs
+start every register at 1, ``busy`` included, so for them the mutant is
+equivalent. From Verilator's random start (``+verilator+rand+reset+2``)
+the ``directed`` run with the mutant failed on seeds 9 and 11 of 7 to 14,
+by a core assertion and by a descriptor of an unknown job. Seed 13 failed
+on a slot assertion that the RTL also shows from such a start (seeds 4
+and 5 of 1 to 6), because ``reset_seen`` can start at 1, so that start
+cannot be used in the bench.
+
+Counter reads in a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset stops the snapshot link from loading, so the ring keeps the
+counts it took last. The ``core_reset`` run reads all 17 counters twice in
+a reset of 3,000 cycles, first with the traffic drained and then with it in
+flight, and once more 16 ``ring_clk`` cycles after the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - traffic drained, in the reset
+     - the values read before the reset, and equal in both reads
+   * - traffic in flight, in the reset
+     - ``JOBS`` and ``DESCRIPTORS`` within the bench's counts of the last
+       16 ``ring_clk`` cycles before the reset (122 core cycles with a
+       4-cycle lag), and equal in both reads
+   * - 16 ``ring_clk`` cycles after the reset
+     - 0, since the ingress is still stopped
+
+The first read after the end of the reset, which passes the node about 8
+``ring_clk`` cycles after it, still returned the old count in 2 of 6
+trials, and every later read returned 0. Loading the copy in the reset
+(the earlier ``snapshot_link.sv:44`` survivor) now fails the run, with
+``JOBS`` reading 0 in the reset against 46 before it, and 0 against 59 to
+61 with the traffic in flight. A copy that stays stale for 150 cycles after
+the reset fails the read at 16 ``ring_clk`` cycles. The run grows from
+26,400 to 48,100 cycles and from 0.5 s to 1.0 s.
+
+The same run found a fault of the bench itself. The egress masks
+``m_axis_tvalid`` as soon as its own reset synchronizer rises, one edge
+ahead of the bench's reset mirror, so a descriptor waiting at the start of
+a core reset was reported as withdrawn (seed 2). The check now stops one
+edge earlier.
+
+Sign-off with the new checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dedup_NAME.toml --only bench,coverage -j 3`` and then
+``--only mutants -j 3`` at both levels, on the frozen RTL. The draws are
+those of the release run, and so are the survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - bench
+     - coverage
+     - mutants, release run
+     - mutants, now
+   * - engine
+     - 16 of 16 items
+     - pass
+     - 47 caught of 50 (29 of 30 and 18 of 20)
+     - 47 caught of 50 (29 of 30 and 18 of 20), 418 s
+   * - top
+     - 16 of 16 items
+     - pass
+     - 47 caught of 50 (29 of 30 and 18 of 20)
+     - 47 caught of 50 (29 of 30 and 18 of 20), 955 s
+
+The survivors are ``snapshot_link.sv:54``, ``index_shard.sv:309`` and
+``sha256_core.sv:125`` at the engine, and ``clock_gate.sv:14``,
+``sha256_core.sv:213`` and ``index_shard.sv:279`` at the top. At the
+engine most mutants are now reported against ``ring_reset`` rather than
+``directed``, and two of them hang it, which counts as caught.

@@ -161,6 +161,8 @@ module dedup_tb;
   bit        core_reset_seen = 0;
   bit        ingress_round_robin = 0;
   int        last_tid_sent = 0;
+  bit        ingress_scripted = 0;
+  int        beat_allowance [4] = '{0, 0, 0, 0};
 
   function automatic void drive_beat(int tid);
     job_record job = tid_jobs[tid][0];
@@ -181,6 +183,7 @@ module dedup_tb;
     s_axis_tvalid <= 1'b1;
     beat_tid = tid;
     beat_active = 1;
+    if (ingress_scripted) beat_allowance[tid]--;
   endfunction
 
   always @(posedge core_clk) begin : ingress
@@ -215,6 +218,7 @@ module dedup_tb;
       ingress_beats++;
       if (beat_last) begin
         job.state = JOB_SENT;
+        job.last_beat_cycle = core_cycle;
         void'(tid_jobs[beat_tid].pop_front());
         jobs_accepted++;
       end
@@ -224,7 +228,7 @@ module dedup_tb;
     if (!beat_active && ingress_run && !core_in_reset && !rng.chance(ingress_idle_percent)) begin
       ready_tids.delete();
       for (int tid = 0; tid < 4; tid++) begin
-        if (tid_jobs[tid].size() > 0) ready_tids.push_back(tid);
+        if (tid_jobs[tid].size() > 0 && (!ingress_scripted || beat_allowance[tid] > 0)) ready_tids.push_back(tid);
       end
       if (ready_tids.size() > 0 && ingress_round_robin) begin
         last_tid = ready_tids[0];
@@ -244,6 +248,8 @@ module dedup_tb;
   end
 
   // egress monitor
+  bit     turn_watch = 0;
+  bit [127:0] turn_words [$];
   int     egress_ready_percent = 100;
   int     egress_ready_range = 100;
   int     egress_stall_percent = 0;
@@ -266,7 +272,9 @@ module dedup_tb;
       if ($isunknown(m_axis_tvalid)) fail("m_axis_tvalid unknown");
       if ($isunknown(s_axis_tready)) fail("s_axis_tready unknown");
       if (!ingress_allowed && s_axis_tready === 1'b1) fail("s_axis_tready high before ingress_enable was written");
-      if (egress_pending && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== egress_held)) begin
+      // The egress masks m_axis_tvalid as soon as its reset synchronizer
+      // output rises, one edge ahead of the reset mirror.
+      if (egress_pending && !core_sync2 && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== egress_held)) begin
         fail("descriptor withdrawn or changed before it was accepted");
       end
       egress_pending = 0;
@@ -277,6 +285,7 @@ module dedup_tb;
         if (m_axis_tready) begin
           sb.check(m_axis_tdata, core_cycle);
           if (trace_on) trace_note(m_axis_tdata);
+          if (turn_watch) turn_words.push_back(m_axis_tdata);
           descriptors_accepted++;
           if (m_axis_tdata[44]) hits_accepted++;
           last_descriptor_cycle = core_cycle;
@@ -1015,6 +1024,143 @@ module dedup_tb;
     trace_rng = new(64'd7919);
     trace_batch(3, 1500, 200, 30, 64'hE8FA_C362_C9B6_BE70);
     check_counters();
+    test_turns();
+    check_counters();
+  endtask
+
+  // turns at a shard
+  // Engines 0 and 3 look up one new digest of shard 3 from jobs whose last
+  // beats are delta cycles apart, and the lookup taken first leaves as the
+  // literal. Engine 1 and then engine 3 (or engine 2) are served at shard 3
+  // just before, so a tie goes to engine 0 after engine 3 and to engine 3
+  // after engine 2. Over a sweep of delta, engine 0 must therefore start to
+  // win one step earlier after engine 3 than after engine 2.
+  task automatic release_beat(int tid);
+    @(negedge core_clk);
+    beat_allowance[tid]++;
+  endtask
+
+  function automatic void shard_content(int shard, int length, ref byte unsigned data [$]);
+    bit [255:0] digest;
+    do begin
+      data.delete();
+      random_bytes(length, data);
+      digest = sha256_ref::digest(data, 0, length);
+    end while (digest[255:254] != 2'(shard));
+  endfunction
+
+  function automatic job_record turn_job(int tid, int shard, int length);
+    byte unsigned data [$];
+    job_record job;
+    if (shard >= 0) shard_content(shard, length, data);
+    else random_bytes(length, data);
+    job = new_job(tid, data);
+    tid_jobs[tid].push_back(job);
+    return job;
+  endfunction
+
+  // Every job has two beats and holds its engine from the first. The
+  // engines take the first beats in TID order, so TID e runs on engine e.
+  // The 56-byte job brings the second lookup to the hub two cycles after
+  // the first.
+  task automatic turn_trial(int second, int delta, output int winner, output int last_served);
+    job_record pair [2];
+    int engine_of [int unsigned];
+    int shard_order [$];
+
+    winner = -1;
+    last_served = -1;
+    pair[0] = turn_job(0, 3, 64);
+    void'(turn_job(1, 3, 64));
+    void'(turn_job(second, 3, 56));
+    if (second == 3) begin
+      void'(turn_job(2, -1, 64));
+      void'(turn_job(1, -1, 64));
+    end
+    pair[1] = new_job(3, pair[0].data);
+    tid_jobs[3].push_back(pair[1]);
+    foreach (tid_jobs[tid]) foreach (tid_jobs[tid][j]) engine_of[tid_jobs[tid][j].id] = tid;
+
+    turn_words.delete();
+    turn_watch = 1;
+    for (int tid = 0; tid < 4; tid++) release_beat(tid);
+    core_cycles(40);
+
+    // history, then new jobs on the engines it freed
+    release_beat(1);
+    release_beat(second);
+    for (int cycle = 0; cycle < 1000 && turn_words.size() < 2; cycle++) @(posedge core_clk);
+    core_cycles(40);
+    if (second == 3) begin
+      release_beat(1);
+      release_beat(3);
+      core_cycles(40);
+    end
+
+    // the pair
+    release_beat((delta > 0) ? 0 : 3);
+    repeat ((delta > 0 ? delta : -delta) - 1) @(negedge core_clk);
+    release_beat((delta > 0) ? 3 : 0);
+    for (int cycle = 0; cycle < 1000 && turn_words.size() < 4; cycle++) @(posedge core_clk);
+    if (pair[1].last_beat_cycle - pair[0].last_beat_cycle != delta) begin
+      fail($sformatf("turn trial: last beats %0d cycles apart, expected %0d",
+                     pair[1].last_beat_cycle - pair[0].last_beat_cycle, delta));
+    end
+    for (int tid = 1; tid < 3; tid++) if (tid_jobs[tid].size() > 0) release_beat(tid);
+    wait_idle();
+    turn_watch = 0;
+
+    // shard 3 in egress order
+    foreach (turn_words[i]) begin
+      job_record job = sb.jobs[turn_words[i][15:0]];
+      if (job.chunks[0].digest[255:254] == 2'd3) shard_order.push_back(engine_of[job.id]);
+      if (job == pair[0] || job == pair[1]) begin
+        winner = engine_of[job.id];
+        last_served = (shard_order.size() > 1) ? shard_order[shard_order.size() - 2] : -1;
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_turns();
+    int lowest = -9;
+    int highest = 5;
+    int seconds [2] = '{3, 2};
+    int switch_at [2];
+
+    ingress_scripted = 1;
+    ingress_run = 1;
+    core_cycles(400);
+    foreach (seconds[v]) begin
+      int winner;
+      int last_served;
+      int previous = 3;
+      string pattern = "";
+      switch_at[v] = lowest - 1;
+      for (int delta = lowest; delta <= highest; delta++) begin
+        if (delta == 0) continue;
+        turn_trial(seconds[v], delta, winner, last_served);
+        pattern = {pattern, $sformatf(" %0d", winner)};
+        if (last_served != seconds[v]) begin
+          fail($sformatf("turn trial: engine %0d served last before the pair, expected %0d", last_served, seconds[v]));
+        end
+        if (winner == 0 && previous == 3) begin
+          if (switch_at[v] >= lowest) fail($sformatf("turns after engine %0d: engine 0 won twice after losing", seconds[v]));
+          switch_at[v] = delta;
+        end
+        if (winner == 3 && previous == 0) fail($sformatf("turns after engine %0d: engine 3 won with its lookup later", seconds[v]));
+        if (winner < 0) fail("turn trial: no descriptor of the pair");
+        previous = winner;
+      end
+      $display("turns after engine %0d, delta %0d to %0d:%s", seconds[v], lowest, highest, pattern);
+    end
+    ingress_scripted = 0;
+    if (switch_at[0] < lowest || switch_at[1] < lowest) begin
+      fail("turn sweep did not reach both outcomes");
+    end else if (switch_at[0] != switch_at[1] - 1) begin
+      fail($sformatf("a tie at shard 3 went the same way after engine 3 as after engine 2 (switch at %0d and %0d)",
+                     switch_at[0], switch_at[1]));
+    end
   endtask
 
   // ring registers
@@ -1192,6 +1338,117 @@ module dedup_tb;
     end
   endtask
 
+  // counter reads in a long core reset
+  // The bench's counts are kept for every cycle of the traffic ahead of the
+  // reset, so a read can be checked against the counts of a window.
+  bit     count_trace_on = 0;
+  int     trace_jobs [$];
+  int     trace_descriptors [$];
+
+  always @(posedge core_clk) begin
+    if (count_trace_on && !core_in_reset) begin
+      trace_jobs.push_back(jobs_accepted);
+      trace_descriptors.push_back(descriptors_accepted);
+    end
+  end
+
+  function automatic void counter_packets(ref bit [47:0] packets [$]);
+    packets.delete();
+    packets.push_back(packet(OP_READ, 0, TOP_NODE, REG_JOBS, 0));
+    packets.push_back(packet(OP_READ, 0, TOP_NODE, REG_DESCRIPTORS, 0));
+    for (int e = 0; e < 4; e++) begin
+      packets.push_back(packet(OP_READ, 0, e + 1, REG_CHUNKS, 0));
+      packets.push_back(packet(OP_READ, 0, e + 1, REG_HITS, 0));
+      packets.push_back(packet(OP_READ, 0, e + 1, REG_BYTES, 0));
+    end
+  endfunction
+
+  function automatic void expect_in_window(string name, bit [31:0] value, int counts [$], int last, int window);
+    int first = (last > window) ? last - window : 0;
+    if (last < 0 || value < counts[first] || value > counts[last]) begin
+      fail($sformatf("%s %0d read in a core reset, counts %0d to %0d before it", name, value,
+                     (last < 0) ? 0 : counts[first], (last < 0) ? 0 : counts[last]));
+    end
+  endfunction
+
+  task automatic long_reset_reads(bit busy);
+    bit [47:0] packets [$];
+    bit [47:0] ahead [$];
+    bit [47:0] during [$];
+    bit [47:0] again [$];
+    bit [47:0] cleared [$];
+    byte unsigned data [$];
+    int last;
+    int window;
+    bit in_reset_throughout;
+
+    counter_packets(packets);
+    if (busy) begin
+      trace_jobs.delete();
+      trace_descriptors.delete();
+      count_trace_on = 1;
+      queue_random_jobs(40, 5000, 30);
+      core_cycles(rng.range(1500, 3000));
+    end else begin
+      ring_cycles(40);
+      ring_burst(packets, ahead);
+      if (ahead[1][47:16] == 0) fail("no descriptors counted ahead of the long reset");
+    end
+
+    // two reads of every counter inside a reset of 3,000 cycles
+    fork
+      pulse_core_reset(3000);
+      begin
+        @(posedge core_in_reset);
+        count_trace_on = 0;
+        ring_cycles(20);
+        ring_burst(packets, during);
+        ring_cycles(20);
+        ring_burst(packets, again);
+        in_reset_throughout = core_in_reset;
+      end
+    join
+    if (!in_reset_throughout) fail("the reads outlasted the long core reset");
+    foreach (packets[p]) begin
+      check_reply(packets[p], during[p], 1, during[p][47:16], 1);
+      if (again[p] !== during[p]) begin
+        fail($sformatf("node %0d register %02h read %08h and then %08h in one core reset", packets[p][2:0],
+                       packets[p][15:8], during[p][47:16], again[p][47:16]));
+      end
+      if (!busy && during[p] !== ahead[p]) begin
+        fail($sformatf("node %0d register %02h read %08h in a core reset, %08h before it", packets[p][2:0],
+                       packets[p][15:8], during[p][47:16], ahead[p][47:16]));
+      end
+    end
+
+    // The bench's counts of the last cycle before the reset stand at the
+    // end of the trace. A count may lag the port by a few cycles.
+    if (busy) begin
+      last = trace_jobs.size() - 1;
+      window = int'(16.0 * ring_period / core_period) + 4;
+      expect_in_window("JOBS", during[0][47:16], trace_jobs, last, window);
+      expect_in_window("DESCRIPTORS", during[1][47:16], trace_descriptors, last, window);
+      if (during[1][47:16] == 0) fail("no descriptors counted ahead of the long reset");
+    end
+
+    // cleared counts from 16 ring cycles after the reset
+    @(negedge core_in_reset);
+    ring_cycles(16);
+    ring_burst(packets, cleared);
+    foreach (packets[p]) check_reply(packets[p], cleared[p], 1, 0, 1);
+
+    // the first chunks on every core after the reset
+    recover_core(1);
+    enable_ingress();
+    for (int tid = 0; tid < 4; tid++) begin
+      data.delete();
+      for (int c = 0; c < 12; c++) crafted_chunk(rng.range(400, 700), data);
+      queue_job(tid, data);
+    end
+    wait_idle();
+    check_counters();
+  endtask
+
   task automatic test_core_reset();
     bit [31:0] value;
     byte unsigned replay [$][$];
@@ -1222,6 +1479,11 @@ module dedup_tb;
       wait_idle();
       check_counters();
     end
+
+    // counts read in a long core reset, first with every digest core idle
+    // behind its shut clock gate and then with traffic in flight
+    long_reset_reads(0);
+    long_reset_reads(1);
     $display("core reset: %0d jobs lost, %0d done", sb.lost_jobs, sb.done_jobs);
   endtask
 

@@ -11,6 +11,7 @@ class job_record;
   bit          seen[$];
   int          seen_count;
   int          sent_bytes;
+  longint      last_beat_cycle;
   job_state_t  state;
 
   function new(int unsigned job_id, int tid_value);

@@ -326,6 +326,42 @@ module staging_tb;
   logic [5:0]       granted_bank;
   logic [5:0][7:0]  granted_row;
 
+  // Bank arbitration. A bank that the writer takes grants no core, and
+  // otherwise the first requesting core after the one it granted last. It
+  // is judged at the falling edge, where every input of the arbiter has
+  // settled for the cycle.
+  int last_granted [6] = '{default: NUM_CORES - 1};
+  int turn_checks = 0;
+
+  always @(negedge clk) begin
+    if (rst) begin
+      last_granted = '{default: NUM_CORES - 1};
+    end else begin
+      for (int bank = 0; bank < 6; bank++) begin
+        logic [NUM_CORES-1:0] requests;
+        logic [NUM_CORES-1:0] granted;
+        logic [NUM_CORES-1:0] expected;
+        for (int core = 0; core < NUM_CORES; core++) begin
+          requests[core] = rd_req[core] && rd_bank[core] == 3'(bank);
+          granted[core]  = rd_grant[core] && rd_bank[core] == 3'(bank);
+        end
+        expected = '0;
+        if (!(u_dut.u_banks.write_valid && u_dut.u_banks.write_bank == 3'(bank))) begin
+          for (int step = 1; step <= NUM_CORES && expected == '0; step++) begin
+            if (requests[(last_granted[bank] + step) % NUM_CORES]) expected[(last_granted[bank] + step) % NUM_CORES] = 1'b1;
+          end
+        end
+        if (granted !== expected) begin
+          $error("bank %0d: grants %b for requests %b after core %0d, expected %b", bank, granted, requests,
+                 last_granted[bank], expected);
+          errors++;
+        end
+        if ($countones(requests) > 1) turn_checks += 1;
+        for (int core = 0; core < NUM_CORES; core++) if (granted[core]) last_granted[bank] = core;
+      end
+    end
+  end
+
   // Bank pins, then the digest cores, in one block so that a chunk whose
   // last word reaches the pins in this cycle counts as written.
   int written_word = 0;
@@ -676,6 +712,7 @@ module staging_tb;
     end
     $display("staging_tb: %0d cycles, %0d words checked, %0d wraps, %0d out-of-order completions, %0d back-to-back grants",
              cycle, words_checked, written_word / WORDS, done_out_of_order, back_to_back_grants);
+    $display("staging_tb: %0d bank cycles with two or more core requests", turn_checks);
     $display("staging_tb: stall cycles on records %0d, on buffer words %0d, on the word queue %0d; most live words %0d, records %0d",
              stall_records, stall_words, stall_queue, max_live_words, max_live_records);
     if (errors != 0) begin
