@@ -382,9 +382,13 @@ these LVT cells, all of them masters that the design already uses:
 The groups follow the data flow. Every unit that holds logic gets one
 group for every 300 of its registers and one for every 100 um of its
 length, and at least one. The groups of a unit go to the centres of a
-k-means split of its register places, and each centre moves to the
-emptiest 5.4 um bin within 16.2 um, since the centre of a unit is where
-its cells crowd most. An SHA-256 core has 1,694 registers and gets six
+k-means split of its register places. A centre is where the unit's cells
+and wires crowd most, so each group then moves to the 5.4 um bin within
+16.2 um that has the least cell area plus estimated wire (RUDY, weighted
+0.05 um2 a um of wire at the top and not at all in the engine), skipping
+bins with less than three quarters of the mean cell area at the top, since
+the placer leaves those nearly empty for the wires that cross the spine. A
+bin takes one group at most. An SHA-256 core has 1,694 registers and gets six
 groups. The boundary loop has 16 registers and gets one of its own, next
 to the one-cycle loop that the normalized-chunking ECO changed. At the top
 the output pins count as a unit, because the egress port's buffers stand
@@ -409,11 +413,11 @@ the output pins count as a unit, because the egress port's buffers stand
      - 61
      - 1,159
 
-The engine's spares are 1.6% of its 89,191 synthesized cells and 1.1% of
-its placed cell area. No placed logic cell is more than 34.4 um from a
-group, and half of them are within 11.2 um. The top's spares are 2.0% of
-its placed cells, and its farthest cell, a repair buffer on the egress
-path, is 83.8 um from a group. The floorplan check holds every level to
+The engine's spares are 1.6% of its 89,191 synthesized cells and 1.2% of
+its placed cell area. No placed logic cell is more than 34.6 um from a
+group, and half of them are within 11.1 um. The top's spares are 1.9% of
+its placed cells and 1.5% of their area, and its farthest cell, a repair
+buffer on the egress path, is 76.0 um from a group (median 8.9 um). The floorplan check holds every level to
 these rules (``scripts/check_spares.py`` with the level's
 ``spares.json``), with a bound of 40 um on the engine and 90 um on the top.
 All figures come from the layouts of ``runs/spares.rst``.

@@ -109,29 +109,90 @@ proc spare_density {bin} {
   return [list $columns $rows $used]
 }
 
+# Estimated wire length in each bin: each signal net spreads its bounding
+# box's half perimeter evenly over the box, the usual RUDY estimate
+proc spare_wire_demand {bin} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDefUnits]
+  set columns [expr {int(ceil(([$core xMax] - [$core xMin]) / double($bin)))}]
+  set rows [expr {int(ceil(([$core yMax] - [$core yMin]) / double($bin)))}]
+  set demand [lrepeat [expr {$columns * $rows}] 0.0]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} continue
+    set x_low [expr {max([$core xMin], [tcl::mathfunc::min {*}$xs])}]
+    set x_high [expr {min([$core xMax] - 1, max($x_low + $bin / 2, [tcl::mathfunc::max {*}$xs]))}]
+    set y_low [expr {max([$core yMin], [tcl::mathfunc::min {*}$ys])}]
+    set y_high [expr {min([$core yMax] - 1, max($y_low + $bin / 2, [tcl::mathfunc::max {*}$ys]))}]
+    set first_column [expr {($x_low - [$core xMin]) / $bin}]
+    set last_column [expr {($x_high - [$core xMin]) / $bin}]
+    set first_row [expr {($y_low - [$core yMin]) / $bin}]
+    set last_row [expr {($y_high - [$core yMin]) / $bin}]
+    set share [expr {(double($x_high - $x_low) + ($y_high - $y_low)) / $dbu \
+                     / (($last_column - $first_column + 1) * ($last_row - $first_row + 1))}]
+    for {set column $first_column} {$column <= $last_column} {incr column} {
+      for {set row $first_row} {$row <= $last_row} {incr row} {
+        set index [expr {$row * $columns + $column}]
+        lset demand $index [expr {[lindex $demand $index] + $share}]
+      }
+    }
+  }
+  return $demand
+}
+
 # The bin within reach of a centre with the least cell area, a bin's
-# width of distance counting as a tenth of a bin's area
-proc spare_free_place {density bin reach x y} {
+# width of distance counting as a tenth of a bin's area. Bins below the
+# floor are passed over: the placer keeps them nearly empty because wires
+# crowd there, such as where the engines' pins meet across the spine.
+proc spare_free_place {density demand wire_weight taken_name bin reach floor x y} {
+  upvar 1 $taken_name taken
   lassign $density columns rows used
   set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_block] getDefUnits]
   set home_column [expr {int(($x - [$core xMin]) / $bin)}]
   set home_row [expr {int(($y - [$core yMin]) / $bin)}]
   set steps [expr {int(ceil($reach / double($bin)))}]
   set best {}
   set best_score 1e18
+  set fullest {}
+  set fullest_area -1.0
   for {set column [expr {$home_column - $steps}]} {$column <= $home_column + $steps} {incr column} {
     if {$column < 0 || $column >= $columns} continue
     for {set row [expr {$home_row - $steps}]} {$row <= $home_row + $steps} {incr row} {
       if {$row < 0 || $row >= $rows} continue
       set area [lindex $used [expr {$row * $columns + $column}]]
-      set score [expr {$area + 0.1 * double($bin) * $bin * (abs($column - $home_column) + abs($row - $home_row))}]
+      if {$area < 1e9 && $area > $fullest_area} {
+        set fullest_area $area
+        set fullest [list [expr {[$core xMin] + ($column + 0.5) * $bin}] [expr {[$core yMin] + ($row + 0.5) * $bin}]]
+      }
+      if {$area < $floor || [dict exists $taken $column,$row]} continue
+      set wires [expr {$wire_weight * [lindex $demand [expr {$row * $columns + $column}]] * $dbu * $dbu}]
+      set score [expr {$area + $wires + 0.1 * double($bin) * $bin * (abs($column - $home_column) + abs($row - $home_row))}]
       if {$score < $best_score} {
         set best_score $score
+        set best_bin $column,$row
         set best [list [expr {[$core xMin] + ($column + 0.5) * $bin}] [expr {[$core yMin] + ($row + 0.5) * $bin}]]
       }
     }
   }
-  if {$best eq {}} { error "spares: no free bin near $x $y" }
+  if {$best eq {}} {
+    if {$fullest eq {}} { error "spares: no bin outside the macros near $x $y" }
+    return $fullest
+  }
+  dict set taken $best_bin 1
   return $best
 }
 
@@ -165,6 +226,18 @@ proc place_spare_groups {config_path report_path} {
   set bin [expr {int([dict get $config bin_um] * $dbu)}]
   set reach [expr {int([dict get $config reach_um] * $dbu)}]
   set density [spare_density $bin]
+  set filled_area 0.0
+  set filled 0
+  foreach area [lindex $density 2] {
+    if {$area > 0 && $area < 1e9} {
+      set filled_area [expr {$filled_area + $area}]
+      incr filled
+    }
+  }
+  set floor [expr {[dict get $config floor_share] * $filled_area / max(1, $filled)}]
+  set taken [dict create]
+  set wire_weight [dict get $config wire_weight_um]
+  set demand [expr {$wire_weight > 0 ? [spare_wire_demand $bin] : [lrepeat [llength [lindex $density 2]] 0.0]}]
 
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} continue
@@ -191,7 +264,7 @@ proc place_spare_groups {config_path report_path} {
     set clock_net [[$block findBTerm [dict get $unit clock]] getNet]
     set index 0
     foreach centre [spare_centres $points $count] {
-      lassign [spare_free_place $density $bin $reach {*}$centre] x y
+      lassign [spare_free_place $density $demand $wire_weight taken $bin $reach $floor {*}$centre] x y
       set group ${unit_name}_$index
       set members {}
       set held {}
