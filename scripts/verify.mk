@@ -226,9 +226,8 @@ python-deps:
 	done
 
 # whole sign-off of every level from a clean build, the ECO included, then
-# the project's own checks. The frozen engine's run comes first, since the
-# ECO stage starts from its parasitics, and the ECO engine's run comes
-# before the top with it, whose levels check reads that run's report.
+# the project's own checks. The ECO engine's run comes before the top with
+# it, whose levels check reads that run's report.
 OWN_CHECKS := ir-top xcheck scan-shift-engine scan-shift-top flat-timing check-vt check-floorplan \
               check-floorplan-top check-flow check-loop
 ECO_CHECKS := check-top-eco-frozen ir-top-eco xcheck-eco scan-shift-eco flat-timing-eco check-vt-eco check-flow-eco check-eco-loop
