@@ -374,11 +374,13 @@ if {$start <= 2} {
   puts "eco: [llength $touched] nets to route"
   detailed_route -output_drc $eco/eco_reports/drc_first.rpt -verbose 1
 
-  # repair on extracted wires, with the frozen route's margins
+  # repair on extracted wires
+  # Setup is repaired to a 5 ps margin: at none, one match2 register of the
+  # second mask ended 0.2 ps short, with every cell of its path SLVT.
   extract_for_timing $platform/rcx_patterns.rules
   hold_frozen_cells 1
   free_failing_cones
-  eco_routed_repair $platform/rcx_patterns.rules 3 0 8
+  eco_routed_repair $platform/rcx_patterns.rules 3 5 8
   hold_frozen_cells 0
   detailed_route -output_drc $eco/eco_reports/drc_route.rpt -verbose 1
 
