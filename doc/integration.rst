@@ -113,7 +113,7 @@ engine.
 .. clock latency table begin
    Written by scripts/latency_table.py from the flat timing reports.
 
-Measured by ``make flat-timing`` on the release layout (``33fc9ca``).
+Measured by ``make flat-timing`` on the layout of ``63b2a89`` (frozen top and engine with spares).
 
 .. list-table::
    :header-rows: 1
@@ -126,43 +126,43 @@ Measured by ``make flat-timing`` on the release layout (``33fc9ca``).
    * - ``s_axis_*`` inputs
      - ``core_clk``
      - 308
-     - 617.7, 625.9, 633.9
-     - 381.3, 384.7, 389.1
+     - 647.1, 650.9, 660.4
+     - 392.5, 394.3, 400.8
    * - ``s_axis_tready``
      - ``core_clk``
      - 2
-     - 618.7, 621.8, 624.9
-     - 384.1, 384.9, 385.7
+     - 650.6, 654.4, 658.1
+     - 394.5, 397.3, 400.0
    * - ``m_axis_tready``
      - ``core_clk``
      - 80
-     - 610.4, 614.9, 620.5
-     - 381.4, 384.7, 388.4
+     - 642.2, 644.7, 646.8
+     - 394.3, 395.8, 397.9
    * - ``m_axis_*`` outputs
      - ``core_clk``
      - 72
-     - 610.4, 615.0, 620.5
-     - 381.4, 384.7, 388.4
+     - 642.2, 644.7, 646.8
+     - 394.3, 395.8, 397.9
    * - ``ring_in_*``
      - ``ring_clk``
      - 51
-     - 477.4, 478.7, 481.0
-     - 302.5, 303.4, 304.2
+     - 455.9, 456.4, 456.9
+     - 277.1, 277.6, 278.0
    * - ``ring_out_*``
      - ``ring_clk``
      - 9, in the last engine
-     - 472.2, 473.4, 474.2
-     - 303.7, 304.0, 304.4
+     - 436.2, 437.0, 437.8
+     - 276.8, 278.2, 278.9
    * - reference register of flat timing
      - ``core_clk``
      - 1
-     - 623.0
-     - 385.9
+     - 654.9
+     - 397.7
    * - reference register of flat timing
      - ``ring_clk``
      - 1
-     - 478.4
-     - 303.4
+     - 456.4
+     - 277.6
 
 With the ECO engine (``make flat-timing-eco``) these rows differ, and the others are the same:
 
@@ -177,8 +177,8 @@ With the ECO engine (``make flat-timing-eco``) these rows differ, and the others
    * - ``ring_out_*``
      - ``ring_clk``
      - 9, in the last engine
-     - 473.0, 482.5, 487.1
-     - 304.8, 308.6, 310.9
+     - 438.2, 443.6, 447.1
+     - 277.1, 281.7, 284.8
 
 .. clock latency table end
 
