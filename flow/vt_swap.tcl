@@ -4,7 +4,8 @@
 # same cell: the kit's LVT, RVT and SLVT cells differ only in their
 # implant layers, so no cell moves and no wire changes. A cell whose own
 # hold slack is below the hold bound keeps its master. Rounds go on while
-# paths within the setup margin still have cells to swap.
+# paths within the setup margin still have cells to swap. Margins are in
+# the libraries' time unit (ps).
 proc vt_swap_failing {setup_margin hold_bound rounds} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -43,7 +44,7 @@ proc vt_swap_failing {setup_margin hold_bound rounds} {
       $inst swapMaster $master
       incr swapped
     }
-    puts "vt_swap: round $round, [llength $ends] ends within [expr {$setup_margin * 1000}] ps, $swapped cells to SLVT, $kept kept for hold"
+    puts "vt_swap: round $round, [llength $ends] ends within $setup_margin ps, $swapped cells to SLVT, $kept kept for hold"
     incr total $swapped
     if {!$swapped} break
   }

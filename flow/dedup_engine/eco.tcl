@@ -386,7 +386,7 @@ if {$start <= 2} {
 
   # the last misses: SLVT masters in place, on the final wires
   extract_for_timing $platform/rcx_patterns.rules
-  vt_swap_failing 0.010 0.010 8
+  vt_swap_failing 10 10 8
   timing_reports swapped
   write_db $steps/routed.odb
 }

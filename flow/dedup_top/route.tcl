@@ -48,7 +48,7 @@ top_routed_repair $platform/rcx_patterns.rules 30 5 $reports/drc_repair.rpt
 # every cell in place and every wire as it is.
 source flow/vt_swap.tcl
 top_extract $platform/rcx_patterns.rules
-vt_swap_failing 0.010 0.005 8
+vt_swap_failing 10 5 8
 report_worst_slack -max -digits 1 > $reports/wns.rpt
 report_worst_slack -min -digits 1 > $reports/hold.rpt
 report_tns -digits 1 > $reports/tns.rpt
