@@ -113,7 +113,7 @@ engine.
 .. clock latency table begin
    Written by scripts/latency_table.py from the flat timing reports.
 
-Measured by ``make flat-timing`` on the layout of ``63b2a89`` (frozen top and engine with spares).
+Measured by ``make flat-timing`` on the layout of ``99d5903`` (frozen top and engine with spares).
 
 .. list-table::
    :header-rows: 1

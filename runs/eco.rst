@@ -183,3 +183,60 @@ boundary (skew at most 2.3 ps) and misses by 37.2 ps inside the engines
 (``make flat-timing-eco``). Scan shift passes through the 12 and 57 chains
 of the ECO netlists, and the equivalence tool proves the ECO netlist equal
 to the patched RTL.
+
+Release 1.1: the ECO on the frozen engine with spares
+-----------------------------------------------------
+
+The stage ran again on the frozen engine with its 77 spare groups
+(``runs/spares.rst``). Two things changed in the stage itself. It now
+times the frozen database on the flow's own extraction and reads nothing
+that a sign-off run writes, so that ``make eco`` gives one database from
+committed files whatever ran before it. Up to 1.0 it read the frozen
+sign-off's parasitics where they existed, and CI and ``make signoff``
+built different databases (+1.1 and +0.6 ps). The step that destroyed the
+old wires of the changed nets before the detailed route is dropped. It
+took off none ("wires of 0 nets taken off"), because the incremental
+global routes before it already had: on 1.0's saved step databases,
+1,136 of the changed nets still held wires after the edits and none after
+the placed step, whose ``global_route -end_incremental`` routes them
+again.
+
+With the repair at no margin, one ``match2`` register of the second mask
+ended 0.2 ps short with every cell of its path SLVT. The routed repair
+now aims at a 5 ps setup margin.
+
+The VT swap's margins were given in ns (0.010) to a timer that works in
+the libraries' ps, so up to this run the swap took only the cells of
+paths that missed, with a hold bound of 0.01 ps, not those within 10 ps
+with a 10 ps bound as the runs above say. The 1.0 figures stand as they
+were measured, since each of those runs was signed off on its own
+database; the stage now passes 10 and 10 ps. The top's route stage, which
+uses the same swap, found nothing to swap for the same reason, and its
+sign-off then read -0.27 ps on two merge registers where the flow read
++4.0 ps.
+
+.. list-table:: ECO stage on ``99d5903``, the stage's own timing on extracted wires
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells added, removed
+     - 1,758, 225 (49 registers changed, 270 new)
+   * - Setup, TNS, hold
+     - +4.3 ps, 0, +12.1 ps
+   * - Router violations
+     - 0
+   * - Boundary loop
+     - +46.2 ps
+   * - VT swap
+     - 150 cells to SLVT (SLVT share of the engine 13.2%)
+   * - Spares
+     - 77 groups, all 1,463 cells kept
+   * - Final DEF, SHA-256
+     - ``2fee3e3faef280a3...``
+
+The stage was run twice on these inputs at 8 threads: once straight after
+the layout, as CI runs it, and once from the same edits in a folder of its
+own after a whole sign-off of the frozen engine had written
+``build/signoff/dedup_engine/parasitics``, as ``make signoff`` runs it.
+Both final DEFs have the SHA-256 ``2fee3e3faef280a3...``.

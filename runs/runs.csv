@@ -56,3 +56,11 @@ release,dedup_engine,4.4,,13.0,,0,50629,89191,33fc9ca,signoff --release from a c
 release,dedup_top,15.7,,7.3,,0,239160,51088,33fc9ca,signoff --release: SIGNOFF FAIL 29 passed; ir failed (tool row 10.234% VDD); own ir-top 1.715%/1.787%
 release,dedup_engine_eco,4.4,,12.7,,0,50629,92623,33fc9ca,signoff --release: SIGNOFF PASS 30 passed; frozen ports pins outline kept
 release,dedup_top_eco,11.6,,7.3,,0,239160,51088,33fc9ca,signoff --release: SIGNOFF FAIL 29 passed; frozen error and ir failed (tool rows); own ir-top-eco 1.735%/1.815%
+route,dedup_engine,1.2,0.0,10.4,,0,34788,118512,e68f6f4,spares in: 77 groups (1463 cells) placed by least cell area a bin; SLVT 12.3%; cells with fill and taps left out
+route,dedup_top,-60.4,-1353.2,5.4,,0,,,20bcc65,spares at k-means centres: hub sreq_tag paths from the engines' sreq_ready missed; not kept
+route,dedup_top,2.4,0.0,5.6,,0,,,78dad28,spares in the emptiest bins and the VT swap: 145 router violations left in the spine's crossing strip after 44 minutes; not kept
+route,dedup_top,24.1,0.0,7.3,,0,213754,71146,99d5903,spares by cell area plus RUDY wire estimate (61 groups, 1159 cells); VT swap of 72 cells in ps margins; routes clean in 7 minutes
+eco,dedup_engine_eco,4.3,0.0,12.1,,0,35094,120968,99d5903,ECO on the frozen engine with spares; flow extraction only; routed repair to 5 ps; VT swap of 150 cells; loop +46.2; every spare kept
+flat,dedup_top,1.2,0.0,7.3,,,,,99d5903,make flat-timing with spares; worst setup inside the engines; boundary skew 11.2 ps
+flat,dedup_top_eco,4.3,0.0,7.3,,,,,99d5903,make flat-timing-eco with spares; boundary skew 11.7 ps
+signoff,dedup_engine,8.8,,8.1,,0,50629,89191,99d5903,signoff run --record (whole run): SIGNOFF PASS 28 passed
