@@ -267,10 +267,15 @@ def trace_module(module, modules):
         if len(chain["clocks"]) != 1:
             problems.append(f"{module.name}: {net} runs on clocks {sorted(chain['clocks'])}")
 
-    own = sum(1 for instance in module.instances if SCAN_FLOP_CELL.match(instance.cell))
+    # Spare flops stay off the chains by design, with every input tied.
+    spares = [instance for instance in module.instances
+              if SCAN_FLOP_CELL.match(instance.cell) and instance.name.lstrip("\\").startswith("spare_")]
+    own = sum(1 for instance in module.instances if SCAN_FLOP_CELL.match(instance.cell)) - len(spares)
     chained = sum(chain["length"] for chain in module.chains.values())
     blocks = sum(modules[instance.cell].flop_count for instance in module.instances if instance.cell in modules)
     module.flop_count = own + blocks
+    if spares:
+        print(f"scan_shift: {module.name}: {len(spares)} spare flops off the chains")
     if not problems and chained != own + blocks:
         problems.append(f"{module.name}: {chained} flops on chains, {own + blocks} scan flops in the netlist")
     return problems
