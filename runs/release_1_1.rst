@@ -63,7 +63,53 @@ Items
 Runs on main
 ------------
 
-SIGNOFF_RUNS_11
+Each run is on main's build of ``99d5903`` (the engine's layout is the
+same since ``e68f6f4``) and recorded its figures in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Run
+     - Verdict
+     - Setup, hold (ps)
+   * - ``dedup_engine``
+     - whole run, ``-j 7 --record``
+     - ``SIGNOFF PASS``, 28 passed (``runs/signoff_dedup_engine_1_1.txt``)
+     - +8.8, +8.1
+   * - ``dedup_engine-eco``
+     - whole run, ``-j 12 --record``
+     - ``SIGNOFF FAIL``, 28 passed, ``clocks`` failed: clock slew 64.4 ps at
+       TT (at most 60) on seven pins of the config link's new flops, which
+       the ECO stage hung on one ``ring_clk`` leaf; listed in
+       ``signoff/pending`` (``runs/signoff_dedup_engine_eco_1_1.txt``)
+     - +13.8, +11.3
+   * - ``dedup_top``
+     - ``--only size,slack,power,routing,exceptions,bench --record``
+     - ``SIGNOFF PARTIAL``, the six passed (``runs/signoff_dedup_top_1_1.txt``)
+     - +17.2, +6.9
+   * - ``dedup_top-eco``
+     - the same six
+     - five passed; ``power`` failed, because it reads the ECO engine's own
+       run, which the out-of-memory killer had ended
+       (``runs/signoff_dedup_top_eco_1_1.txt``)
+     - +17.2, +6.9
+
+The project's own checks on the same layouts: flow checks of every level
+(engine +1.2/+10.4 ps, top +24.1/+7.3 ps, ECO engine +4.3/+12.1 ps, no
+router violation), flat timing (+1.2/+7.3 ps frozen, +4.3/+7.3 ps ECO,
+boundary skew 11.2 and 11.7 ps against 34), floorplan and spare checks,
+SLVT share (3.9% and 4.0%), boundary loop (46.2 ps after the ECO), scan
+shift through every chain of the frozen and ECO netlists, equivalence of
+the top's final netlist with the RTL, and ``make handoff`` with the
+stand-alone SDC read check. Not run on 1.1: ``ir-top`` and ``ir-top-eco``,
+which read the tops' whole sign-off runs, and ``xcheck``, whose RTL is
+unchanged.
+
+Three runs were lost to the out-of-memory killer while too much shared
+the machine (a whole sign-off, two recording runs, DRC draws and a layout
+at once): a recording run of the earlier ECO database (its ``routing``),
+the ECO engine's first whole run on ``99d5903``, and the top's DRC seed 2.
 
 Not run
 -------

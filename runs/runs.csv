@@ -64,3 +64,6 @@ eco,dedup_engine_eco,4.3,0.0,12.1,,0,35094,120968,99d5903,ECO on the frozen engi
 flat,dedup_top,1.2,0.0,7.3,,,,,99d5903,make flat-timing with spares; worst setup inside the engines; boundary skew 11.2 ps
 flat,dedup_top_eco,4.3,0.0,7.3,,,,,99d5903,make flat-timing-eco with spares; boundary skew 11.7 ps
 signoff,dedup_engine,8.8,,8.1,,0,50629,89191,99d5903,signoff run --record (whole run): SIGNOFF PASS 28 passed
+signoff,dedup_engine_eco,13.8,,11.3,,0,50629,92623,99d5903,signoff run --record (whole run): SIGNOFF FAIL 28 passed; clocks failed (slew 64.4 ps at TT on 7 pins of new config-link flops); listed in pending
+signoff-record,dedup_top,17.2,,6.9,,,,,99d5903,signoff --only size slack power routing exceptions bench --record: the six pass
+signoff-record,dedup_top_eco,17.2,,6.9,,,,,99d5903,the same six: five pass; power failed for want of the ECO engine's killed run
