@@ -240,3 +240,64 @@ the layout, as CI runs it, and once from the same edits in a folder of its
 own after a whole sign-off of the frozen engine had written
 ``build/signoff/dedup_engine/parasitics``, as ``make signoff`` runs it.
 Both final DEFs have the SHA-256 ``2fee3e3faef280a3...``.
+
+Clocks of the new flops
+-----------------------
+
+The whole sign-off of the database above (``runs/signoff_dedup_engine_eco_1_1.txt``)
+failed ``clocks``: clock slew 64.4 ps at TT, against the limit of 60, on
+seven clock pins of the config link's new ``core_value`` flops. The stage
+hung each new flop on the leaf whose sinks lie nearest, at most four a
+leaf, with no bound on the distance. The config link sits beside the ring
+node, where ``core_clk`` has few leaves; once these had taken four flops
+each, the last flops went to ``clknet_leaf_102_core_clk``, whose sinks lie
+65 um away among the staging writer's registers (read in the final
+database with a probe script). The
+frozen engine's worst clock slew at TT is 37.2 ps by the same measure.
+
+The stage now takes a leaf only when its sinks' mean place lies within
+15 um of the flop. The flops left over are grouped in 20 um bins, at most
+16 a group, and each group gets a leaf of its own: a buffer of the nearest
+leaf buffer's master, fed from that buffer's input net and placed at the
+group's centre. ``scripts/check_flow.py`` now also reads the views' worst
+clock pin slew at TT (``make check-flow`` for the engine and ``make
+check-flow-eco``), against the sign-off's 60 ps less 3 ps, since the
+sign-off's extraction read 2.1 ps more than the flow's at the same pin
+(64.4 against 62.3 ps). On the database above it fails:
+``FAIL flow-dedup_engine_eco-clock-slew-margin: -2.3``.
+
+.. list-table:: ECO stage on the frozen engine of ``99d5903``, the stage's own timing on extracted wires
+   :header-rows: 1
+
+   * - Run
+     - Setup
+     - Hold
+     - Worst clock slew at TT
+     - What it showed
+   * - Nearest leaf, at most four a leaf (the database above)
+     - +4.3 ps
+     - +12.1 ps
+     - 62.3 ps
+     - seven flops on a leaf 65 um away
+   * - Leaves within 15 um, 18 new leaves for the other flops
+     - -8.4 ps
+     - +12.1 ps
+     - 51.8 ps
+     - the new leaves drive 7 to 16 flops where their neighbours drive
+       about 21, and came out early: ``match2[5]`` of the second mask
+       test was captured 25 ps earlier than on the leaves beside it, and
+       three ``match2`` ends missed after the routed repair
+   * - As above, and before each new leaf up to two ``BUFx2``, as many as
+       bring its arrival nearest its neighbours' mean on placement
+       estimates (6 buffers before 6 of the 18 leaves)
+     - +10.0 ps
+     - +12.1 ps
+     - 54.3 ps
+     - kept; router clean, boundary loop +56.0 ps, 157 cells to SLVT
+       (13.2% of the engine), 1,758 cells added by the edits and 24 clock
+       buffers by the leaves
+
+Under the earlier rule ``match2[5]`` hung on the same far leaf, whose late
+clock had given its path some 25 ps of setup by chance. With balanced
+leaves the routed repair and the VT swap meet it.
+

@@ -35,6 +35,13 @@ def main():
     parser.add_argument("--pending", default="signoff/pending", type=pathlib.Path)
     parser.add_argument("--setup-report", type=pathlib.Path)
     parser.add_argument("--hold-report", type=pathlib.Path)
+    parser.add_argument("--clock-slew-report", type=pathlib.Path,
+                        help="clock_slew_typical.rpt of the level's views (worst clock pin slew at TT)")
+    # Sign-off holds every clock pin to 60 ps at the typical corner. Its
+    # extraction read 2.1 ps more than the flow's at the same pin on
+    # 99d5903's ECO engine (64.4 against 62.3 ps), so the flow keeps 3 ps.
+    parser.add_argument("--clock-slew-limit", type=float, default=57.0,
+                        help="ps at TT; sign-off's 60 ps less 3 ps for its extraction")
     args = parser.parse_args()
 
     listed = pending_keys(args.pending)
@@ -50,6 +57,9 @@ def main():
             if not drc.exists():
                 raise ValueError(f"missing report {drc}")
             figures["drc"] = len(re.findall(r"violation type", drc.read_text()))
+        if args.clock_slew_report:
+            figures["clock-slew-margin"] = args.clock_slew_limit - read_number(
+                args.clock_slew_report, r"worst slew (-?[\d.]+) ps")
     except ValueError as error:
         print(f"FLOW CHECK FAILED: {error}")
         return 1

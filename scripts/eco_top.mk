@@ -88,11 +88,12 @@ equiv-engine-eco:
 	$(STAMP) --check $(ECO_ENGINE)/synth.stamp $(ECO_ENGINE)/edits.stamp $(ECO_ENGINE)/final.stamp
 	$(call equiv_run,dedup_engine,$(ECO_ENGINE)/final/final.v,$(ECO_ENGINE)/synth/stages,build/equiv/dedup_engine_eco,$(EQUIV_SCAN))
 
-# router violations and slack of the ECO engine, against signoff/pending
+# router violations, slack and clock slew of the ECO engine, against signoff/pending
 .PHONY: check-flow-eco
 check-flow-eco:
 	python3 scripts/check_flow.py --level dedup_engine_eco --reports $(ECO_ENGINE)/final/reports \
-	  --setup-report $(ECO_ENGINE)/final/reports/wns.rpt --hold-report $(ECO_ENGINE)/final/reports/hold.rpt
+	  --setup-report $(ECO_ENGINE)/final/reports/wns.rpt --hold-report $(ECO_ENGINE)/final/reports/hold.rpt \
+	  --clock-slew-report $(ECO_ENGINE)/views/clock_slew_typical.rpt
 	$(call check_spares,dedup_engine,$(ECO_ENGINE)/final/final.def,--clock-tree --registers-from $(ENGINE)/final/final.def)
 
 # The boundary loop's setup slack: 100 ps kept in the frozen engine for the

@@ -153,7 +153,7 @@ ci-flow-top: ci-flow-engine
 	$(call ci_run,$(PNR_CPUS),place-top cts-top route-top final-top)
 
 ci-eco-engine: ci-flow-top ci-eco-src
-	$(call ci_run,$(PNR_CPUS),eco-synth eco-engine)
+	$(call ci_run,$(PNR_CPUS),eco-synth eco-engine eco-views-engine)
 
 ci-bench-engine: ci-eco-engine
 	$(call ci_run,$(PNR_CPUS),bench-engine,SIGNOFF_JOBS=$(CI_ENGINE_BENCH_JOBS))
@@ -181,7 +181,8 @@ check-flow:
 	for level in $(CI_LEVELS); do \
 	  python3 scripts/check_flow.py --level dedup_$$level --reports build/dedup_$$level/final/reports \
 	    --setup-report build/dedup_$$level/final/reports/wns.rpt \
-	    --hold-report build/dedup_$$level/final/reports/hold.rpt || exit 1; \
+	    --hold-report build/dedup_$$level/final/reports/hold.rpt \
+	    $$(test $$level = engine && echo --clock-slew-report build/dedup_engine/views/clock_slew_typical.rpt) || exit 1; \
 	  $(call check_spares,dedup_$$level,build/dedup_$$level/final/final.def,--clock-tree) || exit 1; \
 	done
 

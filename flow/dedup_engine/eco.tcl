@@ -279,13 +279,26 @@ if {$start == 0} {
   }
 
   # clocks of the new flops
-  # Each flop joins the leaf net of its clock's tree whose sinks lie
-  # nearest, judged by their mean place. Every flop already added to a
-  # leaf counts as 3 um more, and a leaf takes at most 4, because a few
-  # leaves that took all the flops of a cone came out 80 ps late.
+  # A flop joins the leaf net of its clock's tree whose sinks lie nearest,
+  # judged by their mean place, when that place is within 15 um of the flop
+  # and the leaf has taken fewer than 4 new flops; every flop already added
+  # to a leaf counts as 3 um more. (A few leaves that took all the flops of
+  # a cone came out 80 ps late.) The flops left over get leaves of their
+  # own: they are grouped in bins of 20 um, at most 16 a group, and each
+  # group is driven by a new buffer of the nearest leaf buffer's master,
+  # fed from that buffer's input net and placed at the group's centre, so
+  # that the new leaf hangs at the depth of its neighbours. Without the
+  # bound, the config link's new core_clk flops, next to the ring node
+  # where core_clk has few leaves, went to a leaf 65 um away, whose clock
+  # slew then read 64.4 ps at TT in sign-off against its limit of 60.
+  set dbu [$block getDefUnits]
+  set leaf_reach [expr {15 * $dbu}]
+  set leaf_penalty [expr {3 * $dbu}]
+  set bin_size [expr {20 * $dbu}]
+  set group_size 16
   set leaf_places [dict create]
   set leaf_added [dict create]
-  set leaf_penalty [expr {3 * [$block getDefUnits]}]
+  set leftover [dict create]
   foreach {inst root} $eco_new_flops {
     lassign [$inst getLocation] x y
     set best ""
@@ -307,18 +320,142 @@ if {$start == 0} {
       lassign [dict get $leaf_places $name] leaf_x leaf_y
       set added [expr {[dict exists $leaf_added $name] ? [dict get $leaf_added $name] : 0}]
       if {$added >= 4} continue
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y) + $added * $leaf_penalty}]
+      set reach [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$reach > $leaf_reach} continue
+      set distance [expr {$reach + $added * $leaf_penalty}]
       if {$best eq "" || $distance < $best_distance} {
         set best $name
         set best_distance $distance
       }
     }
-    if {$best eq ""} { error "eco: no leaf of $root has room for [$inst getName]" }
+    if {$best eq ""} {
+      dict lappend leftover [list $root [expr {$x / $bin_size}] [expr {$y / $bin_size}]] $inst
+      continue
+    }
     dict incr leaf_added $best
     set net [$block findNet $best]
     [$inst findITerm CLK] connect $net
     lappend eco_touched_nets $best
   }
+
+  # new leaves for the flops left over
+  set new_leaves 0
+  set leaf_buffers {}
+  dict for {bin insts} $leftover {
+    set root [lindex $bin 0]
+    set insts [lsort -command {apply {{a b} {
+      expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    }}} $insts]
+    for {set first 0} {$first < [llength $insts]} {incr first $group_size} {
+      set group [lrange $insts $first [expr {$first + $group_size - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $group {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set centre_x [expr {int($sum_x / [llength $group])}]
+      set centre_y [expr {int($sum_y / [llength $group])}]
+      set driver ""
+      set driver_distance 0
+      foreach name $eco_clock_leaves($root) {
+        foreach iterm [[$block findNet $name] getITerms] {
+          if {![$iterm isOutputSignal]} continue
+          lassign [[$iterm getInst] getLocation] driver_x driver_y
+          set distance [expr {abs($driver_x - $centre_x) + abs($driver_y - $centre_y)}]
+          if {$driver eq "" || $distance < $driver_distance} {
+            set driver [$iterm getInst]
+            set driver_distance $distance
+          }
+        }
+      }
+      if {$driver eq ""} { error "eco: no leaf buffer of $root" }
+      set parent ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set parent [$iterm getNet] }
+      }
+      if {$parent eq ""} { error "eco: leaf buffer [$driver getName] has no input net" }
+      set clock [string map {port: ""} $root]
+      set buffer [odb::dbInst_create $block [$driver getMaster] eco_clkbuf_leaf_${new_leaves}_$clock]
+      set leaf [odb::dbNet_create $block eco_clknet_leaf_${new_leaves}_$clock]
+      if {$buffer eq "NULL" || $leaf eq "NULL"} { error "eco: cannot make a leaf of $root" }
+      $leaf setSigType CLOCK
+      $buffer setLocation $centre_x $centre_y
+      $buffer setPlacementStatus PLACED
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $parent }
+        if {[$iterm isOutputSignal]} { $iterm connect $leaf }
+      }
+      foreach inst $group { [$inst findITerm CLK] connect $leaf }
+      lappend eco_touched_nets [$parent getName] [$leaf getName]
+      lappend leaf_buffers $buffer $parent $root
+      incr new_leaves
+    }
+  }
+  puts "eco: [expr {[llength $eco_new_flops] / 2}] new flops, $new_leaves new leaves"
+
+  # latency of the new leaves
+  # A new leaf drives fewer flops than its neighbours and came out about
+  # 25 ps early, which took that much from the setup of the boundary loop's
+  # match registers (-8.4 ps after the routed repair). Each new leaf gets
+  # up to two BUFx2 before it, as many as bring the arrival at its buffer's
+  # output nearest the mean arrival at the outputs of the leaf buffers that
+  # share its input net, on placement estimates.
+  set pre_buffers 0
+  estimate_parasitics -placement
+  foreach {buffer parent root} $leaf_buffers {
+    set is_leaf [dict create]
+    foreach name $eco_clock_leaves($root) { dict set is_leaf $name 1 }
+    set sum 0.0
+    set count 0
+    foreach iterm [$parent getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sibling [$iterm getInst]
+      if {$sibling eq $buffer} continue
+      foreach output [$sibling getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        if {![dict exists $is_leaf [[$output getNet] getName]]} continue
+        set sum [expr {$sum + [get_property [get_pins [$sibling getName]/[[$output getMTerm] getName]] arrival_max_rise]}]
+        incr count
+      }
+    }
+    if {!$count} { error "eco: no leaf buffer beside [$buffer getName]" }
+    set target [expr {$sum / $count}]
+    set output_pin [get_pins [$buffer getName]/Y]
+    set input_term [$buffer findITerm A]
+    set arrival [get_property $output_pin arrival_max_rise]
+    set first $arrival
+    lassign [$buffer getLocation] buffer_x buffer_y
+    for {set added 0} {$added < 2} {incr added} {
+      set feed [$input_term getNet]
+      set name eco_clkbuf_pre_${pre_buffers}
+      set pre [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+      set net [odb::dbNet_create $block eco_clknet_pre_${pre_buffers}]
+      if {$pre eq "NULL" || $net eq "NULL"} { error "eco: cannot make $name" }
+      $net setSigType CLOCK
+      $pre setLocation $buffer_x $buffer_y
+      $pre setPlacementStatus PLACED
+      [$pre findITerm A] connect $feed
+      [$pre findITerm Y] connect $net
+      $input_term connect $net
+      estimate_parasitics -placement
+      set trial [get_property $output_pin arrival_max_rise]
+      if {abs($target - $trial) >= abs($target - $arrival)} {
+        $input_term connect $feed
+        odb::dbInst_destroy $pre
+        odb::dbNet_destroy $net
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $trial
+      lappend eco_touched_nets [$net getName]
+      incr pre_buffers
+    }
+    puts [format "eco: leaf %s: arrival %.1f ps, %d buffers before it, %.1f ps (its neighbours' mean %.1f ps)" \
+      [$buffer getName] $first $added $arrival $target]
+  }
+  puts "eco: $pre_buffers buffers before new leaves"
   global_connect
 
   legalize_new $before
