@@ -301,3 +301,13 @@ Under the earlier rule ``match2[5]`` hung on the same far leaf, whose late
 clock had given its path some 25 ps of setup by chance. With balanced
 leaves the routed repair and the VT swap meet it.
 
+
+A recording run of the kept database (``signoff run
+signoff/dedup_engine_eco.toml --only size,slack,power,routing,exceptions,bench,clocks
+--record``, excerpt ``runs/signoff_dedup_engine_eco_rec_7e1e256.txt``)
+passed every clock item: worst slew 52.016 ps at TT on
+``u_chunker.u_hash.mask2[0]`` (the flow had read 54.3 ps there), port skew
+of ``core_clk`` 31.8 ps at SS against 33.9, setup +16.8 ps, hold +11.3 ps,
+218.4 mW. Its ``clocks`` verdict read FAIL only because the row of the
+miss was still in ``signoff/pending`` ("nothing fails under the pending
+row"), and the row is removed.

@@ -67,3 +67,6 @@ signoff,dedup_engine,8.8,,8.1,,0,50629,89191,99d5903,signoff run --record (whole
 signoff,dedup_engine_eco,13.8,,11.3,,0,50629,92623,99d5903,signoff run --record (whole run): SIGNOFF FAIL 28 passed; clocks failed (slew 64.4 ps at TT on 7 pins of new config-link flops); listed in pending
 signoff-record,dedup_top,17.2,,6.9,,,,,99d5903,signoff --only size slack power routing exceptions bench --record: the six pass
 signoff-record,dedup_top_eco,17.2,,6.9,,,,,99d5903,the same six: five pass; power failed for want of the ECO engine's killed run
+eco,dedup_engine_eco,10.0,0.0,12.1,,0,35107,121086,7e1e256,new flops take a leaf within 15 um or one of 18 new leaves balanced with 6 BUFx2; clock slew at TT 54.3 ps (flow); VT swap of 157 cells; loop +56.0
+signoff-record,dedup_engine_eco,16.8,,11.3,,,,,7e1e256,signoff --only size slack power routing exceptions bench clocks --record: clocks items all pass (slew 52.0 ps at TT); verdict FAIL only on the stale pending row; row removed
+signoff-record,dedup_top_eco,17.2,,6.9,,,,,7e1e256,signoff --only size slack power routing exceptions bench --record: the six pass; power 53.5 mW without the engines' (their report read FAIL); 923.289 mW kept in signoff.csv

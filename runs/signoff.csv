@@ -31,11 +31,11 @@ dedup_engine-eco,exceptions,14
 dedup_engine-eco,hold_slack_ns,0.011285
 dedup_engine-eco,max_delays_ns,10.6779
 dedup_engine-eco,period_ns,0.6779
-dedup_engine-eco,power_mw,218.448
-dedup_engine-eco,setup_slack_ns,0.013804
+dedup_engine-eco,power_mw,218.369
+dedup_engine-eco,setup_slack_ns,0.016814
 dedup_engine-eco,synth_cells,92623
 dedup_engine-eco,timed_endpoints,89626
-dedup_engine-eco,wire_length_um,903704
+dedup_engine-eco,wire_length_um,901990
 dedup_top,bench_bytes_per_core_cycle,0.915
 dedup_top,bench_bytes_per_cycle,29.308
 dedup_top,bench_cycles,28683
