@@ -1771,6 +1771,34 @@ module dedup_tb;
     ring_phase = rng.range(1, 4999) / 1000.0;
     $display("test %s seed %0d core period %0.4f ns ring phase %0.3f ns", test_name, seed, core_period, ring_phase);
 
+    // Power-up. With random initial values, as in the sign-off's gate-level
+    // runs, the two-flop reset synchronizers of the spine and of each engine
+    // start apart: for an edge or two one side can leave a random reset
+    // while the other still holds random state, and the RTL's protocol
+    // assertions, armed once their own reset has been seen, report it (seed
+    // 2 of the top's gate-level runs on 6b07a3e: "descriptor credit returned
+    // with every credit held" at 1 ns). Both resets are held from time 0,
+    // and bring_up keeps them for at least 16 core and 8 ring cycles, so the
+    // assertions are off until four core and three ring edges have passed,
+    // by when every synchronizer holds its reset. No job enters before
+    // both resets are released.
+    $assertoff;
+    fork
+      begin
+        fork
+          begin
+            repeat (4) @(posedge core_clk);
+            if (core_rst_n !== 1'b0) fail("core reset released before its synchronizers held it");
+          end
+          begin
+            repeat (3) @(posedge ring_clk);
+            if (ring_rst_n !== 1'b0) fail("ring reset released before its synchronizers held it");
+          end
+        join
+        $asserton;
+      end
+    join_none
+
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
       begin
