@@ -113,7 +113,7 @@ engine.
 .. clock latency table begin
    Written by scripts/latency_table.py from the flat timing reports.
 
-Measured by ``make flat-timing`` on the layout of ``99d5903`` (frozen top and engine with spares).
+Measured by ``make flat-timing`` on the release run of 1.1 (6b07a3e).
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +177,8 @@ With the ECO engine (``make flat-timing-eco``) these rows differ, and the others
    * - ``ring_out_*``
      - ``ring_clk``
      - 9, in the last engine
-     - 438.2, 443.6, 447.1
-     - 277.1, 281.7, 284.8
+     - 444.9, 448.7, 454.3
+     - 283.8, 284.6, 285.1
 
 .. clock latency table end
 

@@ -110,3 +110,11 @@ run with exit status 2 and its row in the table. The top benches now run
 while the top's layout rewrites ``build/dedup_top/final/final.def``, which
 those runs hash into their report's inputs without reading it for the
 bench.
+
+Since then the ECO lane also writes the ECO engine's views
+(``eco-views-engine``, three timer sessions of about a minute each), which
+``make check-flow-eco`` now reads for the clock slew at TT. ``.ci/run``
+was not run end to end on ``6b07a3e`` or later either: the session's
+cores went to the release run of 1.1 (158 minutes,
+``runs/release_1_1.rst``) and the DRC draws beside it.
+

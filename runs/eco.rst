@@ -311,3 +311,11 @@ of ``core_clk`` 31.8 ps at SS against 33.9, setup +16.8 ps, hold +11.3 ps,
 218.4 mW. Its ``clocks`` verdict read FAIL only because the row of the
 miss was still in ``signoff/pending`` ("nothing fails under the pending
 row"), and the row is removed.
+
+In the release run of 1.1 (``6b07a3e``) the whole sign-off of this
+database passed: ``SIGNOFF PASS dedup_engine-eco: 30 passed``, setup
++16.8 ps, hold +11.3 ps, worst clock slew 52.0 ps at TT, ports, pins, pin
+order and outline as frozen (``runs/release_1_1_dedup_engine_eco.txt``).
+Its ECO DEF, built there after the frozen engine's whole sign-off, has the
+same SHA-256 (``d9cb139bfc8647ad...``) as the one built straight after the
+layout in the project's own build.

@@ -185,5 +185,8 @@ Open
   ``set_driving_cell`` lines. Both timers gave the same figures with and
   without it, but a reader that binds the library strictly will drive
   the inputs with the slow buffer at every corner.
-* The latency table and the figures above are of the release layout and
-  are to be made again on the next one.
+* The figures above are of release 1.0's layout. On release 1.1's build
+  (``6b07a3e``) ``make handoff`` wrote both sets again, 38 files each,
+  and every SDC read alone within 1 ps of the flow: engine +1.19/+10.43
+  ps, top +24.11/+7.33 ps, ECO engine +10.05/+12.07 ps
+  (``runs/handoff_release_1_1.txt``).

@@ -70,3 +70,10 @@ signoff-record,dedup_top_eco,17.2,,6.9,,,,,99d5903,the same six: five pass; powe
 eco,dedup_engine_eco,10.0,0.0,12.1,,0,35107,121086,7e1e256,new flops take a leaf within 15 um or one of 18 new leaves balanced with 6 BUFx2; clock slew at TT 54.3 ps (flow); VT swap of 157 cells; loop +56.0
 signoff-record,dedup_engine_eco,16.8,,11.3,,,,,7e1e256,signoff --only size slack power routing exceptions bench clocks --record: clocks items all pass (slew 52.0 ps at TT); verdict FAIL only on the stale pending row; row removed
 signoff-record,dedup_top_eco,17.2,,6.9,,,,,7e1e256,signoff --only size slack power routing exceptions bench --record: the six pass; power 53.5 mW without the engines' (their report read FAIL); 923.289 mW kept in signoff.csv
+release,dedup_engine,8.8,,8.1,,0,50629,89191,6b07a3e,release 1.1 make signoff --release: SIGNOFF PASS 28 passed (lock N/A in the run; alone PASS); IR 0.49%/0.43%
+release,dedup_top,17.2,,6.9,,0,239164,51283,6b07a3e,release 1.1: SIGNOFF FAIL 28 passed; gatesim (power-up assertion under random init seed 2; bench fixed in 36203a6) and ir (tool row) failed; own IR 1.718%/1.789%
+release,dedup_engine_eco,16.8,,11.3,,0,50629,92623,6b07a3e,release 1.1: SIGNOFF PASS 30 passed; frozen ports pins pin order outline unchanged; clock slew 52.0 ps at TT; ECO DEF d9cb139b identical to the project build
+release,dedup_top_eco,17.2,,6.9,,0,239164,51283,6b07a3e,release 1.1: SIGNOFF FAIL 28 passed; gatesim as frozen top; frozen (error) and ir (tool rows); own IR 1.740%/1.817%; 927.0 mW
+flat,dedup_top,1.2,0.0,7.3,,,,,6b07a3e,release 1.1 make flat-timing; boundary skew 11.2 ps
+flat,dedup_top_eco,10.0,0.0,7.3,,,,,6b07a3e,release 1.1 make flat-timing-eco; boundary skew 11.7 ps
+gatesim,dedup_top,,,,,,,,36203a6,signoff --only gatesim with the power-up bench fix on the release netlists: 24 of 24 pass at the top and at the ECO top; RTL bench 16 of 16 at both
