@@ -48,90 +48,137 @@ Runs
 ----
 
 Each further draw is ``signoff run signoff/CONFIG.toml --only drc --seed N
--j 3 --out build/signoff/drc-LEVEL-sN``. Only two were run, and both read
-layouts that were replaced before release 1.1's layouts were final (the
-engine of 08:49 and the top of 09:54 on 2026-12-25, while the spare groups
-were still being placed; ``runs/spares.rst``). The engine's seed 2 passed
-(2,184 s, no judged marker). The top's seed 2 was killed twice by the
-kernel's out-of-memory killer while a whole sign-off and two record runs
-shared the machine, the second time with 427 of its 500 windows checked,
-so it has no verdict. Its window files still show which windows it drew.
-The default draw of the frozen engine on main's layout comes from its
-whole sign-off run (``runs/signoff_dedup_engine_1_1.txt``).
+-j 3 --out build/signoff/drc-LEVEL-sN``, run on three cores beside other
+work. The default draw (seed 0) of each level on release 1.1's layouts
+comes from the release run's whole sign-off (``runs/release_1_1.rst``);
+the further draws read the project's own build of the same layouts (the
+engine's final DEF has the SHA-256 ``9150e94c7de05190...`` and the ECO
+engine's ``d9cb139bfc8647ad...`` in both builds). Since the draw depends
+on the seed and the top name, which the ECO keeps, the ECO engine's
+further draws use seeds that the frozen engine has not run.
 
-Windows read
-------------
+Earlier draws on layouts that 1.1 replaced: the engine's seed 2 (the
+08:49 layout of 2026-12-25, passed) and the top's seed 2 (the 09:54 top,
+killed twice by the kernel's out-of-memory killer with 427 of its 500
+windows checked, no verdict), both while the spare groups were still
+being placed (``runs/spares.rst``). On 1.1's top, seed 3 was started at
+``-j 2`` beside the release run and stopped after a few windows, since at
+that rate it would have taken about four hours; it has no verdict and
+counts for nothing below.
+
+Windows read on release 1.1's layouts
+-------------------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Run
+     - Verdict, seconds
      - Windows read
      - Over SRAMs or engines
    * - Engine
-     - seed 0, release 1.0
+     - seed 0 (release run)
+     - pass, 1,392
+     - 107
+     - 14
+   * - Engine
+     - seed 3
+     - pass, 1,300
+     - 107
+     - 12
+   * - Engine
+     - seed 4
+     - pass, 1,347
+     - 107
+     - 17
+   * - Engine
+     - seed 5
+     - pass, 1,289
+     - 107
+     - 14
+   * - Engine
+     - the four together
+     - 
+     - 268 of 532 (50.4%)
+     - 44 of 225 (19.6%)
+   * - ECO engine
+     - seed 0 (release run)
+     - pass, 1,500
      - 107
      - 15
-   * - Engine
-     - seed 0, main's layout (99d5903)
-     - 107
-     - 14
-   * - Engine
-     - seed 2, 08:49 layout
-     - 107
-     - 14
-   * - Engine
-     - both on main's build
-     - 188 of 532 (35.3%)
-     - 25 of 225 (11.1%)
    * - ECO engine
-     - seed 0, release 1.0
-     - 107 of 532 (20.1%)
-     - 15 of 225 (6.7%)
+     - seed 6
+     - pass, 1,388
+     - 107
+     - 14
+   * - ECO engine
+     - seed 7
+     - pass, 1,347
+     - 107
+     - 10
+   * - ECO engine
+     - seed 8
+     - pass, 1,138
+     - 107
+     - 14
+   * - ECO engine
+     - the four together
+     - 
+     - 267 of 532 (50.2%)
+     - 45 of 225 (20.0%)
    * - Top
-     - seed 0, release 1.0
+     - seed 0 (release run)
+     - pass, 2,716
+     - 500 of 2,496 (20.0%)
+     - 283 of 2,184 (13.0%)
+   * - Top
+     - seed 3 (``-j 8``, after the release run)
+     - pass, 2,224
      - 500
-     - 284
+     - 279
    * - Top
-     - seed 2, 09:54 layout, no verdict
+     - seed 4 (``-j 7``)
+     - pass, 2,393
      - 500
-     - 282
+     - 274
    * - Top
-     - both
-     - 777 of 2,496 (31.1%)
-     - 529 of 2,184 (24.2%)
+     - the three together
+     - 
+     - 1,009 of 2,496 (40.4%)
+     - 741 of 2,184 (33.9%)
 
-Over the two engine draws on main's build, 35.3% of the windows and 11.1%
-of the windows over SRAMs were read (with release 1.0's draw, whose folder
-has since been replaced, 35.5% and 11.6%); over the two top draws, 31.1% of the windows
-and 24.2% of those over the engines. The two default draws of the engine
-share 106 of their 107 windows, and the ECO engine's shares 104 with the
-frozen engine's, so the draw depends on the seed and the top name, which
-the ECO keeps; further ECO draws need seeds that the frozen engine has not
-run.
+Over SRAMs the share stays low: the four engine draws read half of the
+engine's windows but a fifth of those over its SRAMs. At the top the three
+draws read 40.4% of the windows and 33.9% of those over the engines,
+against 268 of the 312 windows of the spine (85.9%): the draw favours the
+spine's signal wire, and a window over an engine is read about a third as
+often.
 
 Markers
 -------
 
-No engine draw has a judged marker. The window reports of the top's
-unfinished seed 2 hold 13 markers in rules that a stock block does not
-break (M4.S.2, V4.S.1-2-3, M3.S.6, M2.S.6), all in three windows of the
-spine at x = 220 to 227 um. They lie in the strip where the 09:54 top's
-detailed route left 145 violations (``runs/spares.rst``), which is why
-those spare placements were not kept. ``scripts/m4_tip_gaps.py`` finds no
-M4 line-end gap under 40 nm in the final GDS of main's top, engine or ECO
-engine. These markers are not a sign-off result: the run ended without a
-verdict, and their count is taken from the window reports.
+No draw on 1.1's layouts has a judged marker. Every marker lies in a
+rule that stock blocks break too and that the command does not judge; the
+counts by rule are in the script's output (for example 540,986 in 16
+such rules on the top's default draw, 537,935 and 540,771 on seeds 4 and
+3, 65,339 to 71,303 in 13 or 14 on each engine draw). ``scripts/m4_tip_gaps.py`` finds no M4 line-end gap under
+40 nm in the final GDS of the top, the engine or the ECO engine.
+
+The window reports of the top's unfinished seed 2 on the superseded 09:54
+top held 13 markers in rules that a stock block does not break (M4.S.2,
+V4.S.1-2-3, M3.S.6, M2.S.6), all in three windows of the spine at x = 220
+to 227 um, where that top's detailed route had left 145 violations; that
+spare placement was not kept, and the kept placement routes clean.
 
 Not done
 --------
 
-The three further seeds at each of the engine, the ECO engine and the top
-on release 1.1's layouts were not run: the two runs above were all that
-three cores gave in the time, and both read superseded layouts. The top
-needs more memory than was left beside a whole sign-off. The README's DRC
-line gives what was read.
+The top has two further seeds on 1.1's layout, not the three asked for:
+at the top a draw takes about 40 minutes on seven or eight cores, and the
+cores went first to the release run. A third seed is not run. The windows
+over the SRAMs stay the least read: a fifth of them over four draws at
+each engine level.
 
 The tables are printed by::
 
@@ -139,7 +186,13 @@ The tables are printed by::
       --gds build/dedup_engine/final/final.gds --over 'fakeram*' \
       --lef $FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef \
       --lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef \
-      build/signoff/dedup_engine build/signoff/drc-engine-s2
+      RELEASE/signoff/dedup_engine build/signoff/drc-engine-s3 \
+      build/signoff/drc-engine-s4 build/signoff/drc-engine-s5
+
+where RELEASE is the release run's build folder; the ECO engine's use
+its own DEF, GDS and run folders, and the top's
+``--over 'u_engine*'`` with the engine's abstract and the kit's standard
+cell LEFs.
 
 The script was seen to fail on a missing run folder, a truncated window
 GDS, two files on one square, a file count that differs from the run's

@@ -76,12 +76,16 @@ Runs with the fix, on main's build, whose top DEF is the release run's
      - ``PASS gatesim 24 of 24 items passed``
    * - ``signoff run signoff/dedup_top.toml --only bench``
      - ``PASS bench 16 of 16 items passed``
+   * - ``signoff run signoff/dedup_top.toml --only bench,coverage,mutants``
+     - all three pass; coverage and the survivors (23, 94 and 101:
+       ``clock_gate.sv:14``, ``sha256_core.sv:213``,
+       ``index_shard.sv:279``) are those of the release run
 
 Not run
 -------
 
-* A whole sign-off of either top with the fixed bench, and so its
-  ``mutants`` and ``coverage`` checks and the engines' runs with it; the
+* A whole sign-off of either top with the fixed bench, the ECO top's
+  ``mutants`` and ``coverage`` with it, and the engines' runs with it; the
   release verdicts of the tops stand as they came out, with ``gatesim``
   failed. The change keeps the assertions off until four core and three
   ring edges have passed (at most about 20 ns), before any job can

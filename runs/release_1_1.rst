@@ -1,13 +1,12 @@
-Work for release 1.1
-====================
+Release 1.1
+===========
 
 Release 1.1 keeps the RTL at its freeze and the outlines, pins, ports and
 scan chains as frozen. It adds spare cells, makes the hand-off stand alone
 and mends what a reading of release 1.0 as chip integration would receive
 it found. The 1.0 databases stay buildable from ``33fc9ca``; main builds
-1.1. This record lists each item, what was run for it and where its
-record is. Release 1.1 itself, one ``make signoff`` with ``--release`` from
-a clean checkout, has not been run yet.
+1.1. This record lists each item and where its record is, then the release
+run.
 
 Items
 -----
@@ -39,7 +38,9 @@ Items
      - ``runs/drc_windows.rst``
    * - One ECO database
      - the ECO stage times the frozen database on the flow's own extraction
-       only; the dead wire-removal step is dropped
+       only; the dead wire-removal step is dropped; the ECO's new flops get
+       leaves of their own where no leaf lies within 15 um, balanced to
+       their neighbours
      - ``runs/eco.rst``
    * - Single-core study
      - its scripts, SDC, make target and picture removed
@@ -59,9 +60,168 @@ Items
    * - CI time
      - steps side by side on pinned cores, each step timed
      - ``runs/ci_times.rst``
+   * - Gate-level runs at power-up
+     - the bench keeps the RTL's assertions off until every reset
+       synchronizer holds its reset (found by the release run)
+     - ``runs/gatesim_power_up.rst``
 
-Runs on main
-------------
+
+Release run
+-----------
+
+``make signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--release PNR_THREADS=8
+PNR_CPUS=0-7`` was started at 15:15 on 2026-12-25 on a new work tree of
+``6b07a3e`` under ``/var/cache``, with an empty ``build/``. It synthesized
+and laid out both frozen levels, ran the frozen engine's whole sign-off,
+built the ECO (patched synthesis, ECO stage, views, merged top GDS), ran
+the other three whole sign-offs, and then the project's own checks. Each
+verdict below is the one it printed; the excerpts are the whole log of
+each configuration. Before the run, the ECO engine's and the ECO top's
+figures had been recorded in ``runs/signoff.csv`` by runs of their own
+(``runs/eco.rst``), since ``--release`` compares with the record and
+refuses ``--record``.
+
+The work tree had no lock beside it when the frozen engine's run began,
+so that run's ``lock`` item read N/A. The lock was put beside the tree
+before the other three runs, whose ``lock`` passed, and the engine's
+``lock`` item was then run alone on the same tree: PASS
+(``runs/release_1_1_lock_engine.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, hold
+     - What is not signed off
+     - Excerpt
+   * - ``dedup_engine`` (frozen)
+     - ``SIGNOFF PASS dedup_engine: 28 passed``
+     - +8.8 ps, +8.1 ps
+     - 
+     - ``runs/release_1_1_dedup_engine.txt``
+   * - ``dedup_top`` (frozen)
+     - ``SIGNOFF FAIL dedup_top (not signed off): 28 passed; failed:
+       gatesim, ir``
+     - +17.2 ps, +6.9 ps
+     - ``gatesim``: every gate-level run stopped at 1 ns under the random
+       initial values of seed 2 on an assertion of ``lookup_slots.sv``
+       ("descriptor credit returned with every credit held"), a fault of
+       the checking at power-up that the bench now avoids
+       (``runs/gatesim_power_up.rst``); ``ir``: 10.273% VDD, 8.8474% VSS
+       from the command's drop solver, which draws each engine's whole
+       current at one point, open on its ``tool:`` row
+     - ``runs/release_1_1_dedup_top.txt``
+   * - ``dedup_engine-eco``
+     - ``SIGNOFF PASS dedup_engine-eco: 30 passed``
+     - +16.8 ps, +11.3 ps
+     - 
+     - ``runs/release_1_1_dedup_engine_eco.txt``
+   * - ``dedup_top-eco``
+     - ``SIGNOFF FAIL dedup_top-eco (not signed off): 28 passed; failed:
+       gatesim, frozen, ir``
+     - +17.2 ps, +6.9 ps
+     - ``gatesim`` as at the frozen top; ``ir``: 10.345% VDD, 8.909% VSS,
+       the same lumping; ``frozen``: ERROR ``frozen.start is the final
+       layout itself``, since the ECO leaves the top database as frozen;
+       both open on their ``tool:`` rows
+     - ``runs/release_1_1_dedup_top_eco.txt``
+
+The frozen engine: DRC on the default draw (107 of 532 windows), LVS,
+IR drop 0.49% VDD and 0.43% VSS (limit 0.75%), line and branch coverage
+98.8% and 98.9%, mutants 96.7% (control 90%), 216.9 mW, worst clock slew
+36.8 ps at TT. The ECO engine kept the frozen ports, pins, pin order and
+outline (``frozen``: 0 changes each); its goals hold the spread ratio of
+normalized chunking at 0.452 (at most 0.6) and the die at 50,629 um2;
+coverage 98.8% and 98.9%, mutants 96.7% (control 95%), worst clock slew
+52.0 ps at TT (limit 60), 218.4 mW. The frozen top: DRC on the default
+draw (500 of 2,496 windows), LVS, levels, coverage 99.1% and 99.1%,
+920.95 mW with the engines' own power. Every run's ``record`` check found
+its main figures within 2% of ``runs/signoff.csv``.
+
+The ECO database of this run is byte for byte the one made in the
+project's own build before it: its DEF has the SHA-256
+``d9cb139bfc8647ad...`` in both, built straight after the layout in the
+project's build and after the frozen engine's whole sign-off in the
+release run (``runs/eco.rst``).
+
+The top with the ECO engine: 28 checks passed, DRC (500 of 2,496
+windows), LVS, levels (the ECO engine's run says PASS) and record among
+them; setup +17.2 ps, hold +6.9 ps, 927.0 mW, coverage 99.1% and 99.2%.
+``gatesim`` failed as at the frozen top; ``ir`` (10.345% VDD, 8.909% VSS)
+and ``frozen`` (ERROR ``frozen.start is the final layout itself``) are
+open on their ``tool:`` rows.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks; each passed, and
+``make`` exited 2 only because three sign-off verdicts were not ``SIGNOFF
+PASS``. The whole command took 157 minutes 50 seconds (15:15 to 17:53).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Frozen
+     - ECO
+   * - IR drop at the top (``make ir-top``, ``ir-top-eco``; limit 2.25%)
+     - 1.718% VDD, 1.789% VSS
+     - 1.740% VDD, 1.817% VSS
+   * - IR drop with the engine's own (limit 3%)
+     - at most 2.211% VDD, 2.214% VSS
+     - at most 2.233% VDD, 2.242% VSS
+   * - Flat timing, setup at SS and hold at FF
+     - +1.2 ps, +7.3 ps
+     - +10.0 ps, +7.3 ps
+   * - Clock skew across each engine's boundary (limit 34 ps)
+     - at most 11.2 ps
+     - at most 11.7 ps
+   * - SLVT share of the whole block (limit 35%)
+     - 3.9%
+     - 4.0%
+   * - Boundary-loop setup slack
+     - 139.9 ps (at least 100)
+     - 56.0 ps (at least 10)
+   * - Scan shift of the final netlists
+     - 12 and 57 chains pass
+     - 12 and 57 chains pass
+   * - Flow reports, floorplans, spares, reset check
+     - pass (engine clock slew margin 19.8 ps)
+     - pass (clock slew margin 2.7 ps); the ECO top's DEF is the frozen
+       one byte for byte
+
+After the release
+-----------------
+
+* The bench fix for the top's gate-level runs (``36203a6``,
+  ``runs/gatesim_power_up.rst``): with it, ``gatesim`` passes 24 of 24
+  at the frozen top and 24 of 24 at the ECO top on the release's
+  netlists. No release run has been made with it, so both tops stay not
+  signed off on ``gatesim`` as well as on their ``tool:`` rows.
+* ``make handoff`` on the release build wrote ``build/handoff/frozen`` and
+  ``build/handoff/eco``, 38 files each, with no file naming a path
+  outside its set; each SDC read alone in a fresh session gave the flow's
+  worst setup and hold within 1 ps (engine +1.19/+10.43 ps, top
+  +24.11/+7.33 ps, ECO engine +10.05/+12.07 ps;
+  ``runs/handoff_release_1_1.txt``).
+* DRC draws (``runs/drc_windows.rst``): three further seeds at the
+  engine and at the ECO engine passed with no judged marker; with the
+  release run's default draws they read 50.4% and 50.2% of the windows,
+  and 19.6% and 20.0% of those over SRAMs. At the top two further seeds
+  (3 and 4) passed; with the default draw they read 40.4% of the windows
+  and 33.9% of those over the engines. A third top seed is not run.
+
+Not run
+-------
+
+* A release run with the fixed bench.
+* ``.ci/run`` end to end on ``6b07a3e`` or later; the CI order and its
+  times stay a plan with measured parts (``runs/ci_times.rst``).
+* A third further DRC seed at the top.
+
+Runs on main before the release
+-------------------------------
 
 Each run is on main's build of ``99d5903`` (the engine's layout is the
 same since ``e68f6f4``) and recorded its figures in ``runs/signoff.csv``.
@@ -81,8 +241,11 @@ same since ``e68f6f4``) and recorded its figures in ``runs/signoff.csv``.
      - whole run, ``-j 12 --record``
      - ``SIGNOFF FAIL``, 28 passed, ``clocks`` failed: clock slew 64.4 ps at
        TT (at most 60) on seven pins of the config link's new flops, which
-       the ECO stage hung on one ``ring_clk`` leaf; listed in
-       ``signoff/pending`` (``runs/signoff_dedup_engine_eco_1_1.txt``)
+       the ECO stage hung on one ``core_clk`` leaf 65 um away; fixed in
+       the ECO stage (``7e1e256``, ``runs/eco.rst``), after which a
+       recording run with ``clocks`` passed every clock item
+       (``runs/signoff_dedup_engine_eco_1_1.txt``,
+       ``runs/signoff_dedup_engine_eco_rec_7e1e256.txt``)
      - +13.8, +11.3
    * - ``dedup_top``
      - ``--only size,slack,power,routing,exceptions,bench --record``
@@ -111,16 +274,3 @@ the machine (a whole sign-off, two recording runs, DRC draws and a layout
 at once): a recording run of the earlier ECO database (its ``routing``),
 the ECO engine's first whole run on ``99d5903``, and the top's DRC seed 2.
 
-Not run
--------
-
-* Release 1.1 (``make signoff`` with ``--release`` from a clean checkout)
-  and ``.ci/run`` end to end on main. The CI order and its times are a plan
-  with measured parts (``runs/ci_times.rst``), not a measured run.
-* Whole sign-off runs of the two tops on main. Their figures were recorded
-  with ``--only size,slack,power,routing,exceptions,bench``.
-* A clean release build of the ECO database. On main the stage gave the
-  same final DEF in both orders: ``2fee3e3faef280a3...`` straight after the
-  layout, as CI runs it, and again from the same edits after a whole
-  sign-off of the frozen engine had written its parasitics, as
-  ``make signoff`` runs it (``runs/eco.rst``).
