@@ -113,8 +113,18 @@ bench.
 
 Since then the ECO lane also writes the ECO engine's views
 (``eco-views-engine``, three timer sessions of about a minute each), which
-``make check-flow-eco`` now reads for the clock slew at TT. ``.ci/run``
-was not run end to end on ``6b07a3e`` or later either: the session's
-cores went to the release run of 1.1 (158 minutes,
-``runs/release_1_1.rst``) and the DRC draws beside it.
+``make check-flow-eco`` now reads for the clock slew at TT.
+
+Measured end to end
+-------------------
+
+``.ci/run`` with an empty ``HOME`` on a fresh clone of ``eb2d154``, with
+an empty ``build/`` and nothing else running on the machine, passed in
+1,077 seconds (18 minutes), against the aim of 30 and the 48 of the last
+run in series. Its ``build/ci_times.txt`` is ``runs/ci_times_eb2d154.txt``.
+The layout lane (engine 199 s, top 186 s, ECO synthesis, stage and views
+304 s, then the engine benches side by side, 342 s) ended at 1,031 s; the
+other lane's longest steps were the two top benches (965 s and 1,038 s,
+started at 0 and 39 s) and the early sign-off of each level (347 s and
+343 s). The whole run is set by the ECO top's bench.
 

@@ -216,8 +216,9 @@ Not run
 -------
 
 * A release run with the fixed bench.
-* ``.ci/run`` end to end on ``6b07a3e`` or later; the CI order and its
-  times stay a plan with measured parts (``runs/ci_times.rst``).
+* ``.ci/run`` on the release commit itself. It ran after the release,
+  on ``eb2d154`` (main with the bench fix and these records), from an
+  empty build: passed in 18 minutes (``runs/ci_times.rst``).
 * A third further DRC seed at the top.
 
 Runs on main before the release

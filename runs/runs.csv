@@ -78,3 +78,4 @@ flat,dedup_top,1.2,0.0,7.3,,,,,6b07a3e,release 1.1 make flat-timing; boundary sk
 flat,dedup_top_eco,10.0,0.0,7.3,,,,,6b07a3e,release 1.1 make flat-timing-eco; boundary skew 11.7 ps
 gatesim,dedup_top,,,,,,,,36203a6,signoff --only gatesim with the power-up bench fix on the release netlists: 24 of 24 pass at the top and at the ECO top; RTL bench 16 of 16 at both
 mutants,dedup_top,,,,,,,,36203a6,signoff --only bench coverage mutants with the power-up bench fix: pass; survivors 23 94 101 as in the release run
+ci,dedup_top,,,,,,,,eb2d154,.ci/run with empty HOME on a fresh clone and empty build: pass in 1077 s (runs/ci_times_eb2d154.txt)
