@@ -113,7 +113,7 @@ engine.
 .. clock latency table begin
    Written by scripts/latency_table.py from the flat timing reports.
 
-Measured by ``make flat-timing`` on the release run of 1.1 (6b07a3e).
+Measured by ``make flat-timing`` on the release run of 1.1 (67bfdff; the same figures in the first release run of 6b07a3e).
 
 .. list-table::
    :header-rows: 1
@@ -242,9 +242,10 @@ with its figure.
 * The top's static IR drop rests on our own check, since the sign-off
   command draws each engine's whole current at one point of its pins
   (``runs/ir_top.rst``). Every other check of the frozen top passes.
-* The ECO engine signs off (``SIGNOFF PASS`` in the release run, setup
-  +4.4 ps, hold +12.7 ps), and flat timing of the top with the ECO
-  engines meets (``runs/release.rst``). The top with the ECO engine is open
+* The ECO engine signs off (``SIGNOFF PASS`` in the release run of 1.1,
+  setup +16.8 ps, hold +11.3 ps), and flat timing of the top with the ECO
+  engines meets (+10.0 ps setup, +7.3 ps hold;
+  ``runs/release_1_1_run2.rst``). The top with the ECO engine is open
   on the same IR item as the frozen top, and on the sign-off command's
   refusal to compare the top database, which the ECO leaves unchanged,
   with itself; ``make check-top-eco-frozen`` compares them byte for byte

@@ -318,4 +318,6 @@ database passed: ``SIGNOFF PASS dedup_engine-eco: 30 passed``, setup
 order and outline as frozen (``runs/release_1_1_dedup_engine_eco.txt``).
 Its ECO DEF, built there after the frozen engine's whole sign-off, has the
 same SHA-256 (``d9cb139bfc8647ad...``) as the one built straight after the
-layout in the project's own build.
+layout in the project's own build. The second release run of 1.1 (``67bfdff``,
+``runs/release_1_1_run2.rst``) built the same DEF again and passed it the
+same way (``SIGNOFF PASS dedup_engine-eco: 30 passed``).

@@ -81,13 +81,23 @@ Runs with the fix, on main's build, whose top DEF is the release run's
        ``clock_gate.sv:14``, ``sha256_core.sv:213``,
        ``index_shard.sv:279``) are those of the release run
 
-Not run
--------
+Release run with the fix
+------------------------
 
-* A whole sign-off of either top with the fixed bench, the ECO top's
-  ``mutants`` and ``coverage`` with it, and the engines' runs with it; the
-  release verdicts of the tops stand as they came out, with ``gatesim``
-  failed. The change keeps the assertions off until four core and three
+The second release run of 1.1 (``67bfdff``, ``runs/release_1_1_run2.rst``)
+ran both tops' whole sign-offs with the fixed bench: ``gatesim`` passed
+24 of 24 items at the frozen top and at the ECO top (every gate-level run
+from seeds 1, 2, 3 and from all ones), ``bench`` 16 of 16, and
+``coverage`` and ``mutants`` passed at both, with the survivors listed
+above (23, 94, and 101 or 102 at the ECO top). The engines' whole
+sign-offs passed with it too.
+
+Limits
+------
+
+* The first release run's verdicts of the tops stand as they came out,
+  with ``gatesim`` failed.
+* The change keeps the assertions off until four core and three
   ring edges have passed (at most about 20 ns), before any job can
   enter; the core reset may be released within that time, so the
   assertions miss the first core cycles after it, in which the bench

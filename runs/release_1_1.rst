@@ -5,8 +5,10 @@ Release 1.1 keeps the RTL at its freeze and the outlines, pins, ports and
 scan chains as frozen. It adds spare cells, makes the hand-off stand alone
 and mends what a reading of release 1.0 as chip integration would receive
 it found. The 1.0 databases stay buildable from ``33fc9ca``; main builds
-1.1. This record lists each item and where its record is, then the release
-run.
+1.1. This record lists each item and where its record is, then the first
+release run, of ``6b07a3e``. Its tops failed ``gatesim`` on a bench fault
+at power-up; release 1.1 is declared on the second release run, of
+``67bfdff`` with the bench fixed (``runs/release_1_1_run2.rst``).
 
 Items
 -----
@@ -215,7 +217,9 @@ After the release
 Not run
 -------
 
-* A release run with the fixed bench.
+* A release run with the fixed bench, in this record. It was made
+  afterwards, on ``67bfdff`` (``runs/release_1_1_run2.rst``): both
+  engines ``SIGNOFF PASS``, both tops fail only on their ``tool:`` rows.
 * ``.ci/run`` on the release commit itself. It ran after the release,
   on ``eb2d154`` (main with the bench fix and these records), from an
   empty build: passed in 18 minutes (``runs/ci_times.rst``).

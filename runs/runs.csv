@@ -31,11 +31,11 @@ signoff-drc,dedup_engine,,,,,0,,,32be1a3,signoff --only drc --seed 1; 107 of 532
 signoff-drc,dedup_engine,,,,,0,,,32be1a3,signoff --only drc --seed 2; 107 of 532 windows; pass
 final,dedup_top,-13.9,,7.7,0,0,,,32be1a3,setup margin 30 ps at global and detailed routes; hold repair broke hub paths; dropped
 final,dedup_top,15.6,,9.9,0,0,,,32be1a3,setup margin 10 ps at global routes and 30 ps after detailed routing
-signoff-slack,dedup_top,5.8,,9.7,,,,,32be1a3,signoff --only slack,electrical on the row above
+signoff-slack,dedup_top,5.8,,9.7,,,,,32be1a3,"signoff --only slack,electrical on the row above"
 final,dedup_top,18.1,,9.9,0,0,,,7ccc405,routed repair closes every end below the margin
-signoff-slack,dedup_top,6.4,,9.7,,,,,7ccc405,signoff --only slack,electrical on the row above
+signoff-slack,dedup_top,6.4,,9.7,,,,,7ccc405,"signoff --only slack,electrical on the row above"
 final,dedup_top,12.0,,6.3,0,0,,,63b4bb4,M8/M9 straps 1.92 um at 6.4 um pair pitch; bump pads
-signoff-pir,dedup_top,15.7,,7.3,,,,,63b4bb4,signoff --only power,ir,slack,electrical; engines drew no power since the engine's run was of the older GDS
+signoff-pir,dedup_top,15.7,,7.3,,,,,63b4bb4,"signoff --only power,ir,slack,electrical; engines drew no power since the engine's run was of the older GDS"
 ir-own,dedup_top,,,,,,,,63b4bb4,make ir-top with each engine at 216.046 mW: top 1.71% VDD 1.79% VSS; lumped mode 10.7% and 9.3%
 flat,dedup_top,0.6,0.0,7.5,,,,,63b4bb4,boundary out +12.5/+42.4 in +72.1/+61.8; boundary skew 2.6 ps
 signoff,dedup_engine,4.4,,13.0,,0,50629,89191,63b4bb4,whole sign-off PASS from a clean checkout (make signoff); 28 min at -j 10
@@ -49,9 +49,9 @@ eco,dedup_engine_eco,,,,,787,,93109,3b9fe7b,as above with useful skew on the mat
 eco,dedup_engine_eco,-43.6,-392.0,13.1,,0,34795,92090,214e580,first patch again; kept database
 eco-trial,dedup_engine_eco,-38.6,-85.8,11.8,,,,,214e580,VT swap alone on the first patch's database (trial script); match paths meet but match2[6]; engine_id paths stay
 eco,dedup_engine_eco,0.6,0.0,13.4,,0,,92623,1ce0ee6,patch with the node number and ID from a ring-domain engine_id; VT swap of 33 cells as the stage's last step; loop +40.9; SLVT 13.4%
-signoff-slack,dedup_engine_eco,4.4,,12.7,,,,,1ce0ee6,signoff --only slack,electrical on the row above
+signoff-slack,dedup_engine_eco,4.4,,12.7,,,,,1ce0ee6,"signoff --only slack,electrical on the row above"
 flat,dedup_top_eco,0.6,0.0,7.5,,,,,1ce0ee6,make flat-timing-eco with the ECO engines; boundary skew 2.3 ps
-signoff-slack,dedup_top_eco,11.6,,7.3,,,,,1ce0ee6,signoff --only slack,electrical on the top with the ECO engines' views
+signoff-slack,dedup_top_eco,11.6,,7.3,,,,,1ce0ee6,"signoff --only slack,electrical on the top with the ECO engines' views"
 release,dedup_engine,4.4,,13.0,,0,50629,89191,33fc9ca,signoff --release from a clean checkout (make signoff): SIGNOFF PASS 29 passed
 release,dedup_top,15.7,,7.3,,0,239160,51088,33fc9ca,signoff --release: SIGNOFF FAIL 29 passed; ir failed (tool row 10.234% VDD); own ir-top 1.715%/1.787%
 release,dedup_engine_eco,4.4,,12.7,,0,50629,92623,33fc9ca,signoff --release: SIGNOFF PASS 30 passed; frozen ports pins outline kept
@@ -59,7 +59,7 @@ release,dedup_top_eco,11.6,,7.3,,0,239160,51088,33fc9ca,signoff --release: SIGNO
 route,dedup_engine,1.2,0.0,10.4,,0,34788,118512,e68f6f4,spares in: 77 groups (1463 cells) placed by least cell area a bin; SLVT 12.3%; cells with fill and taps left out
 route,dedup_top,-60.4,-1353.2,5.4,,0,,,20bcc65,spares at k-means centres: hub sreq_tag paths from the engines' sreq_ready missed; not kept
 route,dedup_top,2.4,0.0,5.6,,0,,,78dad28,spares in the emptiest bins and the VT swap: 145 router violations left in the spine's crossing strip after 44 minutes; not kept
-route,dedup_top,24.1,0.0,7.3,,0,213754,71146,99d5903,spares by cell area plus RUDY wire estimate (61 groups, 1159 cells); VT swap of 72 cells in ps margins; routes clean in 7 minutes
+route,dedup_top,24.1,0.0,7.3,,0,213754,71146,99d5903,"spares by cell area plus RUDY wire estimate (61 groups, 1159 cells); VT swap of 72 cells in ps margins; routes clean in 7 minutes"
 eco,dedup_engine_eco,4.3,0.0,12.1,,0,35094,120968,99d5903,ECO on the frozen engine with spares; flow extraction only; routed repair to 5 ps; VT swap of 150 cells; loop +46.2; every spare kept
 flat,dedup_top,1.2,0.0,7.3,,,,,99d5903,make flat-timing with spares; worst setup inside the engines; boundary skew 11.2 ps
 flat,dedup_top_eco,4.3,0.0,7.3,,,,,99d5903,make flat-timing-eco with spares; boundary skew 11.7 ps
@@ -79,3 +79,10 @@ flat,dedup_top_eco,10.0,0.0,7.3,,,,,6b07a3e,release 1.1 make flat-timing-eco; bo
 gatesim,dedup_top,,,,,,,,36203a6,signoff --only gatesim with the power-up bench fix on the release netlists: 24 of 24 pass at the top and at the ECO top; RTL bench 16 of 16 at both
 mutants,dedup_top,,,,,,,,36203a6,signoff --only bench coverage mutants with the power-up bench fix: pass; survivors 23 94 101 as in the release run
 ci,dedup_top,,,,,,,,eb2d154,.ci/run with empty HOME on a fresh clone and empty build: pass in 1077 s (runs/ci_times_eb2d154.txt)
+release,dedup_engine,8.8,,8.1,,0,50629,89191,67bfdff,release 1.1 second release run make signoff --release: SIGNOFF PASS 29 passed (lock passed in the run); IR 0.49%/0.43%
+release,dedup_top,17.2,,6.9,,0,239164,51283,67bfdff,release 1.1 second run: SIGNOFF FAIL 29 passed; failed only ir (tool row); gatesim 24 of 24 with the power-up bench fix; own IR 1.718%/1.789%
+release,dedup_engine_eco,16.8,,11.3,,0,50629,92623,67bfdff,release 1.1 second run: SIGNOFF PASS 30 passed; frozen 4 of 4; clock slew 52.0 ps at TT; ECO DEF d9cb139b as before
+release,dedup_top_eco,17.2,,6.9,,0,239164,51283,67bfdff,release 1.1 second run: SIGNOFF FAIL 29 passed; failed only frozen (error) and ir (tool rows); own IR 1.740%/1.817%; 927.0 mW
+flat,dedup_top,1.2,0.0,7.3,,,,,67bfdff,release 1.1 second run make flat-timing; boundary skew 11.2 ps
+flat,dedup_top_eco,10.0,0.0,7.3,,,,,67bfdff,release 1.1 second run make flat-timing-eco; boundary skew 11.7 ps
+handoff,dedup_top,24.1,,7.3,,,,,67bfdff,make handoff on the second release build: 38 files a set; every SDC read alone within 1 ps (engine +1.19/+10.43; ECO engine +10.05/+12.07)
