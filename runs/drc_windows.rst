@@ -50,10 +50,18 @@ Runs
 Each further draw is ``signoff run signoff/CONFIG.toml --only drc --seed N
 -j 3 --out build/signoff/drc-LEVEL-sN``, run on three cores beside other
 work. The default draw (seed 0) of each level on release 1.1's layouts
-comes from the release run's whole sign-off (``runs/release_1_1.rst``);
-the further draws read the project's own build of the same layouts (the
-engine's final DEF has the SHA-256 ``9150e94c7de05190...`` and the ECO
-engine's ``d9cb139bfc8647ad...`` in both builds). Since the draw depends
+comes from the first release run's whole sign-off
+(``runs/release_1_1.rst``); the second release run
+(``runs/release_1_1_run2.rst``) passed its default draws on the same
+layouts, and with the further seeds they give the same windows read and
+the same unions at the engine and the ECO engine (the first run's window
+files are no longer kept, so the two default draws were not compared
+window by window). The top's table below reads the second run's default
+draw. The further draws read the project's own build of the same
+layouts, and the top's seed 5 the second release run's build (the
+engine's final DEF has the SHA-256 ``9150e94c7de05190...``, the ECO
+engine's ``d9cb139bfc8647ad...`` and the top's ``5a26c911a0552d5f...``
+in every build). Since the draw depends
 on the seed and the top name, which the ECO keeps, the ECO engine's
 further draws use seeds that the frozen engine has not run.
 
@@ -128,8 +136,8 @@ Windows read on release 1.1's layouts
      - 267 of 532 (50.2%)
      - 45 of 225 (20.0%)
    * - Top
-     - seed 0 (release run)
-     - pass, 2,716
+     - seed 0 (release runs)
+     - pass, 2,716 and 2,346
      - 500 of 2,496 (20.0%)
      - 283 of 2,184 (13.0%)
    * - Top
@@ -143,17 +151,23 @@ Windows read on release 1.1's layouts
      - 500
      - 274
    * - Top
-     - the three together
+     - seed 5 (``-j 8``, on the build of the second release run)
+     - pass, 2,146
+     - 500
+     - 291
+   * - Top
+     - the four together
      - 
-     - 1,009 of 2,496 (40.4%)
-     - 741 of 2,184 (33.9%)
+     - 1,203 of 2,496 (48.2%)
+     - 922 of 2,184 (42.2%)
 
 Over SRAMs the share stays low: the four engine draws read half of the
-engine's windows but a fifth of those over its SRAMs. At the top the three
-draws read 40.4% of the windows and 33.9% of those over the engines,
-against 268 of the 312 windows of the spine (85.9%): the draw favours the
+engine's windows but a fifth of those over its SRAMs. At the top the four
+draws read 48.2% of the windows and 42.2% of those over the engines,
+against 281 of the 312 windows of the spine (90.1%): the draw favours the
 spine's signal wire, and a window over an engine is read about a third as
-often.
+often. With three draws (default, seeds 3 and 4) the shares were 40.4%,
+33.9% and 268 of 312.
 
 Markers
 -------
@@ -161,8 +175,8 @@ Markers
 No draw on 1.1's layouts has a judged marker. Every marker lies in a
 rule that stock blocks break too and that the command does not judge; the
 counts by rule are in the script's output (for example 540,986 in 16
-such rules on the top's default draw, 537,935 and 540,771 on seeds 4 and
-3, 65,339 to 71,303 in 13 or 14 on each engine draw). ``scripts/m4_tip_gaps.py`` finds no M4 line-end gap under
+such rules on the top's default draw, 540,771, 537,935 and 546,451 on
+seeds 3, 4 and 5, 65,339 to 71,303 in 13 or 14 on each engine draw). ``scripts/m4_tip_gaps.py`` finds no M4 line-end gap under
 40 nm in the final GDS of the top, the engine or the ECO engine.
 
 The window reports of the top's unfinished seed 2 on the superseded 09:54
@@ -174,11 +188,12 @@ spare placement was not kept, and the kept placement routes clean.
 Not done
 --------
 
-The top has two further seeds on 1.1's layout, not the three asked for:
-at the top a draw takes about 40 minutes on seven or eight cores, and the
-cores went first to the release run. A third seed is not run. The windows
-over the SRAMs stay the least read: a fifth of them over four draws at
-each engine level.
+The top has three further seeds on 1.1's layout (3, 4 and 5); seed 5 ran
+after the second release run, on its build, since a draw at the top takes
+about 36 to 40 minutes on eight cores and needs about 7 GB beside a whole
+sign-off's 36. The windows over the SRAMs stay the least read: a fifth of
+them over four draws at each engine level. More than half of the top's
+windows over the engines are still unread.
 
 The tables are printed by::
 

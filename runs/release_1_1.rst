@@ -212,7 +212,8 @@ After the release
   release run's default draws they read 50.4% and 50.2% of the windows,
   and 19.6% and 20.0% of those over SRAMs. At the top two further seeds
   (3 and 4) passed; with the default draw they read 40.4% of the windows
-  and 33.9% of those over the engines. A third top seed is not run.
+  and 33.9% of those over the engines. A third top seed (5) ran after
+  the second release run: with it the top's draws read 48.2% and 42.2%.
 
 Not run
 -------
@@ -223,7 +224,6 @@ Not run
 * ``.ci/run`` on the release commit itself. It ran after the release,
   on ``eb2d154`` (main with the bench fix and these records), from an
   empty build: passed in 18 minutes (``runs/ci_times.rst``).
-* A third further DRC seed at the top.
 
 Runs on main before the release
 -------------------------------

@@ -146,8 +146,12 @@ After the run
   session gave the flow's worst setup and hold within 1 ps (engine
   +1.19/+10.43 ps, top +24.11/+7.33 ps, ECO engine +10.05/+12.07 ps;
   ``runs/handoff_release_1_1_run2.txt``).
-* A third further DRC seed at the top (seed 5) on the release build:
-  see ``runs/drc_windows.rst``.
+* A third further DRC seed at the top (seed 5) on the release build
+  (``signoff run signoff/dedup_top.toml --only drc --seed 5 -j 8``):
+  pass in 2,146 s, 500 windows, 291 over the engines, no judged marker.
+  With the default draw and seeds 3 and 4 the top's draws read 1,203 of
+  2,496 windows (48.2%) and 922 of the 2,184 over the engines (42.2%)
+  (``runs/drc_windows.rst``).
 
 Not run
 -------
