@@ -128,3 +128,7 @@ other lane's longest steps were the two top benches (965 s and 1,038 s,
 started at 0 and 39 s) and the early sign-off of each level (347 s and
 343 s). The whole run is set by the ECO top's bench.
 
+
+The same on a fresh clone of ``3b3a10a`` (release 1.1's design and bench
+with later records) passed in 1,105 seconds, again set by the ECO top's
+bench (1,065 s, started at 40 s).

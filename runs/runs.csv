@@ -87,3 +87,4 @@ flat,dedup_top,1.2,0.0,7.3,,,,,67bfdff,release 1.1 second run make flat-timing; 
 flat,dedup_top_eco,10.0,0.0,7.3,,,,,67bfdff,release 1.1 second run make flat-timing-eco; boundary skew 11.7 ps
 handoff,dedup_top,24.1,,7.3,,,,,67bfdff,make handoff on the second release build: 38 files a set; every SDC read alone within 1 ps (engine +1.19/+10.43; ECO engine +10.05/+12.07)
 drc,dedup_top,,,,,0,,,67bfdff,"signoff --only drc --seed 5 -j 8 on the second release build: pass 2146 s, 500 windows (291 over engines), no judged marker; four top draws read 48.2% of windows, 42.2% over engines"
+ci,dedup_top,,,,,,,,3b3a10a,.ci/run with empty HOME on a fresh clone and empty build: pass in 1105 s
