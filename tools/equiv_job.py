@@ -56,8 +56,17 @@ def copy_lib(source, folder):
 PHYSICAL_CELL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\);\n", re.M)
 
 
-def copy_netlist(source, target, top, removed):
+def copy_netlist(source, target, top, removed, renamed=()):
     text = open(source).read()
+    # A register built from a spare cell takes the name that synthesis gave
+    # it, so that it is paired with its reference register.
+    for pair in renamed:
+        old, _, new = pair.partition("=")
+        pattern = re.compile(r"(?<=\s)" + re.escape(old) + r"(?=\s*\()")
+        escaped = "\\" + new + " "
+        text, count = pattern.subn(lambda match: escaped, text)
+        if count != 1:
+            sys.exit(f"equiv: {old} found {count} times in {source}")
     header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
     if not header:
         sys.exit(f"equiv: no module {top} in {source}")
@@ -94,6 +103,7 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--constant", action="append", default=[], help="NAME=0|1")
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--rename", action="append", default=[], help="OLD=NEW, an instance of the netlist renamed")
     parser.add_argument("--blackbox", action="append", default=[])
     parser.add_argument("--lib", action="append", default=[], help="further Liberty, such as a black box's view")
     parser.add_argument("--vt", action="append", default=[], help="thresholds of the netlist's cells")
@@ -133,7 +143,7 @@ def main():
         sys.exit(f"equiv: reference refused, see {findings}")
 
     # candidate and hints
-    copy_netlist(args.netlist, os.path.join(inputs, "net.v"), args.top, args.remove_port)
+    copy_netlist(args.netlist, os.path.join(inputs, "net.v"), args.top, args.remove_port, args.rename)
     hints = []
     if args.stages:
         shutil.copytree(args.stages, os.path.join(inputs, "st"))
