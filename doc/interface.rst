@@ -278,6 +278,44 @@ allocations, and an entry is invalid before its age can reach 2^22.
 The receiver must keep the last 2^21 literals of each shard, because a
 reference never names an older one.
 
+Forced miss
+~~~~~~~~~~~
+
+The metal fix (``make metal``, release 1.2) adds the engine register
+``LOOKUP`` at 0x09. While its bit 0, ``force_miss``, is 1 in the core,
+every lookup that this engine's shard serves is a miss whatever the ages.
+The victim is chosen as for any miss (the way that holds ``T`` if one
+does, else the invalid way of highest rank, else rank 3), it is written
+with ``T`` and ``count = N``, the descriptor is a literal with
+``ref = {shard, N}``, and ``N`` increments. Scrubs, ranks, the age rule
+and the receiver's duty to keep the last 2^21 literals of each shard stay
+as above. ``HITS`` stops counting and ``CHUNKS`` goes on.
+
+Software sets the bit in all four engines to get a stream of literals
+only, for link bring-up or to load the receiver's store path, without a
+core reset and the loss of the jobs in flight. The receiver keeps storing
+every literal, so the references sent after the mode ends name literals
+that it holds. For example, a digest stored with count 100 while ``N`` is
+500 leaves, when looked up in the mode, as a literal with ``ref = {shard,
+500}``, its way then holds count 500, and ``N`` becomes 501.
+
+A write to ``LOOKUP`` reaches the core within the 16 ``ring_clk`` cycles
+of any configuration write. A lookup that the shard starts after that uses
+the new value, one started before the write uses the old one, and one in
+between can use either. Unlike ``SEED``, ``MASK``, ``NORMAL`` and
+``MASK2``, the bit is not taken at a job's first word. References that the
+shard served before the write took effect can still leave after it, since
+the merge holds descriptors while ``m_axis_tready`` is low.
+
+A ring reset alone returns ``LOOKUP`` to 0 and leaves the core's copy as
+it was, but the next write to any engine register delivers every register
+to the core, ``LOOKUP`` = 0 among them. Software that wants the mode kept
+across a ring reset must therefore write ``LOOKUP`` first after the reset,
+before any other register and before ``ingress_enable``. A core reset
+clears the core's copy, and the ring's delivery after the reset restores
+it before ``core_ready`` rises. In the frozen and ECO designs 0x09 is a
+spare address that reads 0, so software can tell the designs apart.
+
 Where requests meet
 -------------------
 
@@ -455,6 +493,13 @@ two ``ring_clk`` cycles after ``ring_rst_n`` rises.
      - 0xFE000000
      - ECO design: boundary mask past the normal size. Frozen design:
        spare, reads 0.
+   * - 0x09
+     - ``LOOKUP``
+     - RW
+     - 0
+     - Metal fix: bit 0 ``force_miss``, every lookup of this engine's shard
+       is a miss. Bits 31:1 read 0 and ignore writes. Frozen and ECO
+       designs: spare, reads 0.
 
 Counters are 32 bits and wrap. They are copied to the ring domain
 continuously, and a read returns a value at most 16 ``ring_clk`` cycles
@@ -495,7 +540,7 @@ Resets
        returns to its reset value. The core keeps the configuration that
        it last received and goes on working, so a read can show a default
        that the core does not use. Software must write every register
-       again after a ring reset.
+       again after a ring reset, ``LOOKUP`` first in the metal fix.
    * - both
      - As both of the above. The core is ready once both resets have
        ended and the ring has sent the configuration.

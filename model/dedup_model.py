@@ -108,6 +108,8 @@ class Shard:
         self.sets = [[Way(w) for w in range(WAYS)] for _ in range(SETS)]
         self.allocations = 0
         self.scrub_set = 0
+        # the core's copy of LOOKUP.force_miss, which a core reset clears
+        self.force_miss = False
 
     def age(self, way):
         return (self.allocations - way.count) % COUNT_MOD
@@ -123,7 +125,7 @@ class Shard:
         """Return (hit, ref) and update the set."""
         ways = self.sets[set_index]
         for number, way in enumerate(ways):
-            if way.valid and way.tag == tag and self.age(way) < AGE_LIMIT:
+            if way.valid and way.tag == tag and self.age(way) < AGE_LIMIT and not self.force_miss:
                 self.touch(ways, number)
                 return True, (self.shard_id << COUNT_BITS) | way.count
 
@@ -169,6 +171,10 @@ class Index:
     def lookup(self, digest_value):
         shard, set_index, tag = digest_fields(digest_value)
         return self.shards[shard].lookup(set_index, tag)
+
+    def set_force_miss(self, shard, value):
+        """LOOKUP.force_miss of the shard's engine, as its core has taken it."""
+        self.shards[shard].force_miss = bool(value)
 
 
 # descriptors

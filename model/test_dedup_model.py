@@ -191,6 +191,37 @@ class IndexTest(unittest.TestCase):
         self.assertEqual(shard.scrub_set, 1)
         self.assertFalse(any(way.tag == "A" and way.valid for way in shard.sets[0]))
 
+    def test_force_miss(self):
+        shard = model.Shard(2)
+        base = 2 << 22
+        for tag in "ABC":
+            shard.lookup(5, tag)
+        shard.force_miss = True
+        way = [w.tag for w in shard.sets[5]].index("B")
+        self.assertEqual(shard.lookup(5, "B"), (False, base + 3))
+        self.assertEqual(shard.sets[5][way].count, 3)
+        self.assertEqual(shard.sets[5][way].rank, 0)
+        self.assertEqual(shard.allocations, 4)
+        self.assertEqual([w.tag for w in shard.sets[5] if w.valid].count("B"), 1)
+        shard.force_miss = False
+        self.assertEqual(shard.lookup(5, "B"), (True, base + 3))
+
+    def test_force_miss_scrub(self):
+        shard = model.Shard(0)
+        shard.lookup(0, "A")
+        shard.force_miss = True
+        shard.allocations = 4095
+        shard.lookup(1, "B")
+        self.assertEqual(shard.scrub_set, 1)
+        self.assertTrue(any(way.tag == "A" and way.valid for way in shard.sets[0]))
+
+    def test_force_miss_reset(self):
+        index = model.Index()
+        index.set_force_miss(3, 1)
+        self.assertTrue(index.shards[3].force_miss)
+        index.reset()
+        self.assertFalse(index.shards[3].force_miss)
+
 
 class ReplayTest(unittest.TestCase):
     def setUp(self):
