@@ -87,6 +87,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--registers-from", help="DEF whose registers set the groups, such as the frozen "
                         "layout that an ECO started from")
+    parser.add_argument("--used", help="gate table of a metal fix (flow/metal/gates.tsv): the pins it names must "
+                        "be on its nets, and every other spare pin stays tied or open")
     parser.add_argument("--clock-tree", action="store_true",
                         help="spare flops must be clocked by a tree buffer, as after the tree step")
     args = parser.parse_args()
@@ -95,6 +97,30 @@ def main():
     lef_pins, sizes = read_lef_pins(args.lef)
     components, connections, net_pins, output_pins = read_def(args.def_file)
     failures = []
+
+    # spare pins that a metal fix uses
+    used = {}
+    if args.used:
+        for line in open(args.used):
+            words = line.split()
+            if not words or words[0].startswith("#") or words[0] in ("move", "pin"):
+                continue
+            pins = {}
+            for word in words[1:]:
+                match = re.match(r"^(\w+)=(\S+)$", word)
+                if not match:
+                    break
+                pins[match.group(1)] = match.group(2)
+            if not words[0].startswith("spare_") or not pins:
+                sys.exit(f"check_spares: unreadable line in {args.used}: {line.strip()}")
+            used[words[0]] = pins
+        for name, pins in used.items():
+            if name not in components:
+                failures.append(f"{name}: used by the fix, not in the DEF")
+                continue
+            for pin, net in pins.items():
+                if connections.get((name, pin)) != net:
+                    failures.append(f"{name}/{pin}: on {connections.get((name, pin))}, the fix names {net}")
 
     # expected groups from the registers of each unit
     registers = {}
@@ -185,6 +211,10 @@ def main():
                 continue
             for pin, direction in lef_pins[master].items():
                 net = connections.get((name, pin))
+                if pin in used.get(name, {}):
+                    if direction == "OUTPUT" and len(net_pins.get(net, [])) < 2:
+                        failures.append(f"{name}/{pin}: used by the fix, drives nothing")
+                    continue
                 if direction == "OUTPUT":
                     loads = [item for item in net_pins.get(net, []) if item != (name, pin)] if net else []
                     if loads:
@@ -224,6 +254,16 @@ def main():
     if distances:
         print(f"check_spares: distance to the nearest group, median {distances[len(distances) // 2]:.1f} um, "
               f"99% {distances[int(0.99 * (len(distances) - 1))]:.1f} um, largest {worst[0]:.1f} um ({worst[1]})")
+    if used:
+        groups_used = {}
+        for name in used:
+            match = pattern.match(name)
+            if match:
+                groups_used.setdefault(match.group(1), []).append(name)
+        for group, names in sorted(groups_used.items()):
+            print(f"check_spares: fix uses {len(names)} of the {len(found.get(group, [])) - ties_per_group} "
+                  f"cells of group {group}")
+        print(f"check_spares: fix uses {len(used)} spare cells in {len(groups_used)} groups")
     for unit in config["units"]:
         print(f"check_spares: {unit['name']}: {registers.get(unit['name'], 0)} registers, "
               f"{sum(1 for group in expected if expected[group] is unit)} groups")

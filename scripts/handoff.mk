@@ -1,10 +1,10 @@
-# Hand-off views of the frozen design and of the ECO
+# Hand-off views of the frozen design, of the ECO and of the metal fix
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-set
-handoff: handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-metal handoff-set
+handoff: handoff-frozen handoff-eco handoff-metal
 
 handoff-frozen: final-engine views-engine final-top views-top spef-engine spef-top flat-timing
 	$(MAKE) handoff-set SET_NAME=frozen SET_ENGINE=$(ENGINE) SET_TOP=$(TOP) SET_TOP_VIEWS=$(TOP)/views \
@@ -16,6 +16,12 @@ handoff-frozen: final-engine views-engine final-top views-top spef-engine spef-t
 handoff-eco: eco-build views-top-eco spef-engine_eco spef-top flat-timing-eco
 	$(MAKE) handoff-set SET_NAME=eco SET_ENGINE=$(ECO_ENGINE) SET_TOP=$(TOP) SET_TOP_VIEWS=$(ECO_TOP)/views \
 	  SET_TOP_GDS=$(ECO_TOP)/final/final.gds SET_FLAT=build/flat_eco
+
+# The metal fix's set also lists the masks that differ from the ECO's.
+handoff-metal: metal-build views-top-metal spef-engine_metal spef-top flat-timing-metal check-metal-masks
+	$(MAKE) handoff-set SET_NAME=metal SET_ENGINE=$(METAL_ENGINE) SET_TOP=$(TOP) SET_TOP_VIEWS=$(METAL_TOP)/views \
+	  SET_TOP_GDS=$(METAL_TOP)/final/final.gds SET_FLAT=build/flat_metal \
+	  SET_EXTRA=--extra=doc/masks.rpt=$(METAL_ENGINE)/final/reports/masks.rpt
 
 # one set from the folders given, with no make dependency on them
 # The constraints are written from each level's final database, the set
@@ -38,7 +44,8 @@ handoff-set:
 	    $(call pnr_run,flow/handoff_sdc.tcl,$(SET_WORK)/dedup_top.$$mode.log) || exit 1; \
 	done
 	python3 scripts/handoff.py collect --out $(SET_OUT) --engine $(SET_ENGINE) --engine-views $(SET_ENGINE_VIEWS) \
-	  --top $(SET_TOP) --top-views $(SET_TOP_VIEWS) --top-gds $(SET_TOP_GDS) --flat $(SET_FLAT) --sdc $(SET_WORK)
+	  --top $(SET_TOP) --top-views $(SET_TOP_VIEWS) --top-gds $(SET_TOP_GDS) --flat $(SET_FLAT) --sdc $(SET_WORK) \
+	  $(SET_EXTRA)
 	for level in dedup_engine dedup_top; do \
 	  for mode in func shift; do \
 	    HANDOFF_SET=$(SET_OUT) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode \

@@ -73,6 +73,9 @@ def collect(args):
     for corner in ("slow", "typical", "fast"):
         files[f"lib/dedup_engine_{corner}.lib"] = engine_views / f"dedup_engine_{corner}.lib"
         files[f"lib/dedup_top_{corner}.lib"] = top_views / f"dedup_top_{corner}.lib"
+    for extra in args.extra or []:
+        name, _, source = extra.partition("=")
+        files[name] = pathlib.Path(source)
     for name in ("setup.rpt", "hold.rpt", "setup_paths_SS.rpt", "hold_paths_FF.rpt", "tns_SS.rpt", "tns_FF.rpt",
                  "boundary_skew_SS.rpt", "boundary_skew_FF.rpt",
                  "boundary_setup_to_engines_SS.rpt", "boundary_setup_from_engines_SS.rpt",
@@ -150,6 +153,7 @@ def main():
     gather = commands.add_parser("collect")
     for name in ("out", "engine", "engine-views", "top", "top-views", "top-gds", "flat", "sdc"):
         gather.add_argument("--" + name, required=True)
+    gather.add_argument("--extra", action="append", help="NAME=FILE, a further file of the set")
     closing = commands.add_parser("seal")
     closing.add_argument("--out", required=True)
     args = parser.parse_args()

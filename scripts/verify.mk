@@ -66,6 +66,7 @@ include scripts/scan.mk
 include scripts/ir.mk
 include scripts/eco.mk
 include scripts/eco_top.mk
+include scripts/metal.mk
 
 # equivalence of each level's last netlist with the RTL
 # The latest stage found is taken. Its netlist counts only if the content
@@ -108,7 +109,8 @@ CI_EARLY_JOBS ?= 2
 CI_LEVELS ?= engine top
 
 .PHONY: ci ci-steps ci-rtl ci-eco-src ci-bench-top ci-bench-top-eco ci-flow-engine ci-flow-top ci-eco-engine \
-        ci-bench-engine ci-bench-engine-eco ci-checks-engine ci-checks-top ci-checks-eco early-engine early-top
+        ci-bench-engine ci-bench-engine-eco ci-checks-engine ci-checks-top ci-checks-eco early-engine early-top \
+        ci-metal-src ci-metal-engine ci-bench-engine-metal ci-checks-metal
 
 ci:
 	@mkdir -p build
@@ -128,8 +130,8 @@ define ci_run
 	done
 endef
 
-ci-steps: ci-rtl ci-bench-top ci-bench-top-eco ci-bench-engine ci-bench-engine-eco \
-          ci-checks-engine ci-checks-top ci-checks-eco
+ci-steps: ci-rtl ci-bench-top ci-bench-top-eco ci-bench-engine ci-bench-engine-eco ci-bench-engine-metal \
+          ci-checks-engine ci-checks-top ci-checks-eco ci-checks-metal
 
 # RTL only
 ci-rtl:
@@ -145,6 +147,9 @@ ci-bench-top:
 ci-bench-top-eco: ci-eco-src
 	$(call ci_run,$(CI_CPUS),bench-top-eco,SIGNOFF_JOBS=$(CI_TOP_BENCH_JOBS))
 
+ci-metal-src: ci-eco-src
+	$(call ci_run,$(CI_CPUS),metal-src)
+
 # layout, the ECO stage and the engine benches
 ci-flow-engine:
 	$(call ci_run,$(PNR_CPUS),place-engine cts-engine route-engine final-engine views-engine)
@@ -158,8 +163,16 @@ ci-eco-engine: ci-flow-top ci-eco-src
 ci-bench-engine: ci-eco-engine
 	$(call ci_run,$(PNR_CPUS),bench-engine,SIGNOFF_JOBS=$(CI_ENGINE_BENCH_JOBS))
 
-ci-bench-engine-eco: ci-eco-engine
+# The metal stage needs the ECO engine's database; its views are left to
+# the sign-off, so CI judges the router's DRC and slack and the spares.
+ci-metal-engine: ci-eco-engine ci-metal-src
+	$(call ci_run,$(PNR_CPUS),metal-synth metal)
+
+ci-bench-engine-eco: ci-metal-engine
 	$(call ci_run,$(PNR_CPUS),bench-engine-eco,SIGNOFF_JOBS=$(CI_ENGINE_BENCH_JOBS))
+
+ci-bench-engine-metal: ci-bench-engine-eco
+	$(call ci_run,$(PNR_CPUS),bench-engine-metal,SIGNOFF_JOBS=$(CI_ENGINE_BENCH_JOBS))
 
 # checks of each level once its layout is done
 ci-checks-engine: ci-flow-engine
@@ -170,6 +183,9 @@ ci-checks-top: ci-flow-top
 
 ci-checks-eco: ci-eco-engine
 	$(call ci_run,$(CI_CPUS),equiv-engine-eco scan-shift-eco check-flow-eco)
+
+ci-checks-metal: ci-metal-engine ci-checks-eco
+	$(call ci_run,$(CI_CPUS),metal-next-state equiv-engine-metal check-flow-metal check-metal-loop,METAL_NO_VIEWS=1)
 
 # early sign-off of a placed level
 early-engine early-top: early-%:
@@ -226,9 +242,9 @@ python-deps:
 	  python3 -c "import $$module" || exit 1; \
 	done
 
-# whole sign-off of every level from a clean build, the ECO included, then
-# the project's own checks. The ECO engine's run comes before the top with
-# it, whose levels check reads that run's report.
+# whole sign-off of every level from a clean build, the ECO and the metal
+# fix included, then the project's own checks. Each engine's run comes
+# before the top with it, whose levels check reads that run's report.
 OWN_CHECKS := ir-top xcheck scan-shift-engine scan-shift-top flat-timing check-vt check-floorplan \
               check-floorplan-top check-flow check-loop
 ECO_CHECKS := check-top-eco-frozen ir-top-eco xcheck-eco scan-shift-eco flat-timing-eco check-vt-eco check-flow-eco check-eco-loop
@@ -242,7 +258,11 @@ signoff:
 	for config in dedup_top dedup_engine_eco dedup_top_eco; do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$config || status=1; \
 	done; \
-	for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
+	$(MAKE) metal-build || status=1; \
+	for config in dedup_engine_metal dedup_top_metal; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$config || status=1; \
+	done; \
+	for check in $(OWN_CHECKS) $(ECO_CHECKS) $(METAL_CHECKS); do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
