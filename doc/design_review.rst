@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it, working concrete cases through it. A second reading of the plan added
 cases 13 to 18, and the review of the normalized-chunking ECO, from the
-requirements and the change's specification alone, cases 19 to 24. That
+requirements and the change's specification alone, cases 19 to 24. The
+plan of the metal fix (forced miss, release 1.2) added cases 25 to 29. That
 review also ran a beat-level model of the plan against the byte rule on
 3,000 jobs at NORMAL values around 0, 128, 640 and 2048, with no mismatch,
 and the same model with wrapping or 11-bit thresholds failed. Each row gives the failing case, its severity, the fix
@@ -199,3 +200,52 @@ under ``tb/unit``.
      - Kept as planned. Should it miss, the select can be registered with
        thresholds 8 lower.
      - the ECO database's boundary-loop report and its sign-off timing
+   * - 25
+     - Metal fix: a gate on the registered response leaves the old ref,
+       count and ``N`` (a digest stored with count 100 while ``N`` is 500
+       leaves with ref 100, not 500), and a gate on the age term also
+       feeds the scrub, which would clear young ways.
+     - serious
+     - The term acts on ``hit`` ahead of all its loads. As built it clears
+       each way's hit term, since the count write-back reads the terms
+       directly. The slack through that point was read first: 67.3 ps
+       before, 26.1 ps after at SS.
+     - ``dedup,forced`` (ref, count, ``N``, victim, scrub with young
+       ways), the equivalence proof and ``make metal-next-state``,
+       ``runs/metal_fix.rst``
+   * - 26
+     - Metal fix: a receiver without a store cannot leave the mode, since
+       later hits name literals it never kept, and references served
+       before the write can leave after it.
+     - serious
+     - The mode is for a literal-only stream while the receiver keeps
+       storing every literal, and the interface says that earlier
+       references can still leave after the write.
+     - ``backpressure,forced_traffic`` (six entries and exits under
+       egress back-pressure, every reference replayed against the
+       literals sent)
+   * - 27
+     - Metal fix: after a ring reset any register write delivers
+       ``LOOKUP`` = 0 to the cores, so lookups between that write and the
+       write of ``LOOKUP`` can hit.
+     - serious
+     - Software writes ``LOOKUP`` first after a ring reset, before any
+       other register and before ``ingress_enable``.
+     - ``ring_reset,lookup_resets`` (both orders, core reset alone, both
+       resets, an access to 0x09 in the first cycle after each reset)
+   * - 28
+     - Metal fix: the plan buffered the short wire. The long ones run
+       about 175 um from the ring node, and one SDFHx1 output on 30 fF
+       would pass the 320 ps transition limit.
+     - moderate
+     - BUFx4 repeaters on the held copy and on the load enable, which is
+       tapped through a buffer of its own.
+     - slew and capacitance of the metal engine's sign-off, the stage's
+       ``metal_nets.rpt`` (at most 152 ps at SS on a new net)
+   * - 29
+     - Metal fix: the new held copy is a spare flop, which the qualified
+       crossing of the configuration link did not list.
+     - minor
+     - The metal configuration lists the held and core copies with the
+       link's held registers.
+     - ``crossings`` of the metal engine's sign-off

@@ -9,10 +9,12 @@ to place it, feed it and time it.
 Hand-off views
 --------------
 
-``make handoff`` writes two sets of views, one of the frozen design under
-``build/handoff/frozen/`` and one of the design with the normalized-chunking
-ECO under ``build/handoff/eco/``. Both hold the same files, and
-``MANIFEST.sha256`` in each lists them with their checksums. The ECO set
+``make handoff`` writes three sets of views: the frozen design under
+``build/handoff/frozen/``, the design with the normalized-chunking ECO
+under ``build/handoff/eco/``, and the ECO design with the forced-miss
+metal fix (release 1.2) under ``build/handoff/metal/``. They hold the same
+files, the metal set also ``doc/masks.rpt``, and ``MANIFEST.sha256`` in
+each lists them with their checksums. The ECO set
 differs only in the engine (its GDS, abstract, timing views, netlist and
 parasitics), in the top GDS, into which the ECO engine is merged, in the
 top's timing views, which are written with the ECO engine's, and in the
@@ -231,6 +233,24 @@ spare addresses into registers and leaves every other address as frozen.
 
 With both at their reset values the ECO design cuts exactly the frozen
 design's chunks, so software written for the frozen design runs unchanged.
+
+The metal fix adds ``LOOKUP`` at 0x09 (spare and read as 0 in the frozen
+and ECO designs), whose reset value leaves the ECO design's behaviour as it
+was. After a ring reset software writes ``LOOKUP`` before any other
+register.
+
+Masks of the metal fix
+----------------------
+
+The metal fix changes connections only, so the chip keeps every base
+layer of the 1.1 ECO engine. ``make check-metal-masks`` compares the ECO
+engine's GDS with the metal engine's layer by layer (XOR of each flattened
+layer). The layers that differ are M2, M3, M4, M5 and M6 and the vias V1,
+V2, V3, V4 and V5. Every layer up to and including M1 and V0, the pin and
+label layers and the Vt layers are the same, and so are the top's own
+layers, since the top's database is the frozen one. A chip that carries
+the ECO engine needs new masks for those ten layers only. The hand-off's
+``doc/masks.rpt`` is the comparison itself.
 
 
 What is open

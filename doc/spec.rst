@@ -431,6 +431,80 @@ a spare flop a functional register must add it to a chain by the same
 metal change, or list it as unscanned. The flops are ``dont_touch`` once
 the tree is built.
 
+Metal fix: forced miss
+----------------------
+
+Release 1.2 adds ``LOOKUP`` (0x09, ``doc/interface.rst``) to the 1.1 ECO
+engine on the metal layers alone. The register, a held copy and a core
+copy are spare flops, and the decode, write, read and gating terms are
+spare gates, reconnected on the ECO engine's final database by
+``flow/metal/metal.tcl`` from the table ``flow/metal/gates.tsv``. No cell
+is added, moved or resized, so every base layer stays as in 1.1.
+
+The flops keep the RTL's values (``force_miss``, ``held_value[108]`` and
+``core_value[108]`` of the configuration link), and their own mux does the
+load: ``SE`` is the load enable and ``SI`` the new value, while ``D``
+holds the old one through an inverter from ``QN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Use
+   * - ``ring_node_0`` NAND2 x2, NOR2, OAI22 (as NAND2)
+     - decode of address 0x09 from the port's address bits and its
+       existing ``addr[7:4] == 0`` term
+   * - ``ring_node_1`` NOR2
+     - write select, the write strobe and the decode
+   * - ``ring_node_0`` NOR2, AOI22 (as NOR2)
+     - the written bit and the held value, each cleared by the ring reset
+   * - ``ring_node_0`` SDFHx1
+     - ``LOOKUP.force_miss`` on ``ring_clk``
+   * - ``ring_node_1`` NOR2, ``ring_node_0`` AO22 (as OR2)
+     - read data bit 0 at 0x09, ORed into the existing ``read_data[0]``
+   * - ``ring_node_0`` INVx2 x2, SDFHx1
+     - held copy on ``ring_clk``, loaded by the link's ``start``
+   * - ``ring_node_0``, ``sha256_core_4_3``, ``sha256_core_3_3`` BUFx4
+     - repeaters of the held copy towards the shard
+   * - ``ring_node_0``, ``sha256_core_4_3``, ``sha256_core_3_3`` BUFx4
+     - tap and repeaters of the link's core load enable (``core_rst`` or a
+       taken delivery)
+   * - ``index_shard_1`` AOI22 (as NOR2), INVx2, SDFHx1
+     - core copy on ``core_clk``, cleared by the core reset
+   * - ``index_shard_1`` AO22 (as AND2), NAND2 x2, NOR2
+     - the hit term of ways 0 to 3, cleared while the core copy is set
+
+The fix uses 26 of the 1,232 spare gates and flops of the engine, in five
+groups. Of the 16 cells of each, ``ring_node_0`` keeps an OAI22, the XOR2
+and the XNOR2, ``index_shard_1`` keeps an INVx2, both BUFx4, a NOR2, both
+OAI22, the XOR2, the XNOR2 and an SDFHx1, and ``ring_node_1``,
+``sha256_core_4_3`` and ``sha256_core_3_3`` keep 14 each. The spares
+check holds the used pins to the table and every other spare to its tie
+cells (``make check-flow-metal``).
+
+The gating point is each way's hit term, not the ``hit`` net, because
+synthesis feeds the count write-back from the four terms directly. A gate
+on ``hit`` alone left 88 write-back registers unequal to the RTL
+(``runs/metal_fix.rst``). Each term is cleared at the gate that forms it,
+on its age input for ways 0 and 1 and on its match input for ways 2 and
+3, whichever left more slack. The slack through ``hit`` at SS went from
+67.3 ps to 26.1 ps, and the four gates have 26.1 to 51.3 ps at SS and 71
+to 78 ps of hold at FF.
+
+The ring node lies about 215 um west and 45 um south of the shard. The
+held copy leaves its flop through a BUFx4 of its own group and two more
+in groups about a third and two thirds of the way, and so does the load
+enable, tapped by a BUFx4 beside the link so that the enable of the 108
+existing bits keeps its load. The held path is a crossing under the link's
+bound, and the metal configuration lists the new held and core copies
+with the link's other held registers in its qualified crossing.
+
+The three flops stay off the scan chains and are listed as unscanned,
+since their ``SE`` and ``SI`` pins carry the load select and the new
+value. Putting the register on a chain would take a mux gate ahead of its
+``D`` and a break of a ring-domain chain, and the chains of the ECO stay
+as they were.
+
 Clocking and reset
 ------------------
 
