@@ -137,6 +137,49 @@ def squares_over(xs, ys, boxes):
     return over
 
 
+def net_length_read(def_path, nets_path, xs, ys, squares):
+    """Routed length of the named nets, and the part of it inside the squares."""
+    names = {line.strip() for line in open(nets_path) if line.strip()}
+    if not names:
+        fail(f"{nets_path}: no net names")
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    block = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    if not block:
+        fail(f"{def_path}: no NETS section")
+    found = set()
+    inside = 0.0
+    length = 0.0
+    step = 0.05
+    for entry in block.group(1).split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-" or words[1].replace("\\", "") not in names:
+            continue
+        found.add(words[1].replace("\\", ""))
+        for path in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", path):
+                last = points[-1] if points else (None, None)
+                points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                span = math.hypot(x1 - x0, y1 - y0)
+                length += span
+                count = max(1, int(span / step))
+                for k in range(count):
+                    x = x0 + (x1 - x0) * (k + 0.5) / count
+                    y = y0 + (y1 - y0) * (k + 0.5) / count
+                    i = int(np.searchsorted(xs, x)) - 1
+                    j = int(np.searchsorted(ys, y)) - 1
+                    if (i, j) in squares:
+                        inside += span / count
+    missing = names - found
+    if missing:
+        fail(f"{def_path}: no net {', '.join(sorted(missing)[:5])}")
+    if length == 0:
+        fail(f"{def_path}: the nets of {nets_path} have no routed wire")
+    return inside, length
+
+
 # window files
 
 def shape_boxes(path):
@@ -255,6 +298,8 @@ def main():
     parser.add_argument("--unfinished", action="store_true",
                         help="take the windows of runs with no report, and no markers from them")
     parser.add_argument("--windows", action="store_true", help="also list the squares each run read")
+    parser.add_argument("--nets", help="file of net names, one a line, such as a fix's changed nets: the share "
+                        "of their routed length that lies in windows read")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
 
@@ -292,6 +337,15 @@ def main():
     print(f"{'union':<{width}} {'':<6} {'':>8} {len(union):>6} {len(union & over):>6}")
     print(f"union reads {len(union) / total:.1%} of all windows and "
           f"{len(union & over) / max(len(over), 1):.1%} of the {len(over)} over {args.over}")
+
+    if args.nets:
+        try:
+            inside, length = net_length_read(args.def_path, args.nets, xs, ys, union)
+        except CheckError as error:
+            print(f"drc_windows: {error}", file=sys.stderr)
+            return 1
+        print(f"nets of {args.nets}: {inside:.1f} of {length:.1f} um routed length in windows read "
+              f"({inside / length:.1%})")
 
     # markers by rule
     counted = [run for run in runs if run["markers"] is not None]

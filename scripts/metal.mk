@@ -62,7 +62,7 @@ metal: $(METAL_ENGINE)/final/final.gds
 # every register's next state in the metal netlist against the patched
 # RTL's synthesis, by random simulation: quick, ahead of the proof
 .PHONY: metal-next-state
-metal-next-state:
+metal-next-state: python-deps
 	python3 scripts/next_state.py $(METAL_ENGINE)/synth/netlist.v $(METAL_ENGINE)/final/final.v \
 	  $(foreach pair,$(METAL_REGISTERS),--rename '$(pair)')
 
@@ -111,7 +111,7 @@ $(METAL_TOP)/final/final.gds: $(METAL_TOP)/final.stamp
 final-top-metal: $(METAL_TOP)/final/final.gds
 
 # every database and view that the metal fix's sign-off reads
-metal-build: metal metal-views-engine final-top-metal
+metal-build: metal-synth metal metal-views-engine final-top-metal
 
 flat-timing-metal: spef-engine_metal spef-top
 	rm -rf build/flat_metal
