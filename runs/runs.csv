@@ -88,3 +88,7 @@ flat,dedup_top_eco,10.0,0.0,7.3,,,,,67bfdff,release 1.1 second run make flat-tim
 handoff,dedup_top,24.1,,7.3,,,,,67bfdff,make handoff on the second release build: 38 files a set; every SDC read alone within 1 ps (engine +1.19/+10.43; ECO engine +10.05/+12.07)
 drc,dedup_top,,,,,0,,,67bfdff,"signoff --only drc --seed 5 -j 8 on the second release build: pass 2146 s, 500 windows (291 over engines), no judged marker; four top draws read 48.2% of windows, 42.2% over engines"
 ci,dedup_top,,,,,,,,3b3a10a,.ci/run with empty HOME on a fresh clone and empty build: pass in 1105 s
+metal,dedup_engine_metal,10.1,0.0,12.1,,0,35107,,7dc4a14,"make metal on the 1.1 ECO database: 26 spare cells in five groups, 54 nets routed again, no cell added, removed, moved or resized; gating nets +26.1 to +51.3 ps at SS with sign-off parasitics; DEF 90908f4e"
+signoff,dedup_engine_metal,16.8,,11.3,,0,50629,91632,7dc4a14,"project build: SIGNOFF PASS 29 passed (whole run with --record); frozen base_layers 0 changes, 58 nets rerouted; clock slew 52.0 ps at TT; spread ratio 0.512"
+signoff,dedup_top_metal,17.2,,6.9,,0,239164,51283,f9c1016,"project build: SIGNOFF OPEN 29 passed; open only frozen (error) and ir (tool rows, 10.345%); own IR 1.740%/1.817%; 927.0 mW"
+flat,dedup_top_metal,10.1,0.0,7.3,,,,,7dc4a14,project build make flat-timing-metal; boundary skew 11.7 ps

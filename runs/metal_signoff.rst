@@ -1,0 +1,89 @@
+Metal fix: sign-off on the project build
+========================================
+
+These runs judge the metal fix on the project's own build (the frozen
+and ECO databases of 1.1, rebuilt from committed files, and the metal
+stage of ``7dc4a14``). They are not the release run of 1.2, which is
+still to be made from a clean checkout (``make signoff`` with
+``--release`` over all six configurations). All were run on 2026-12-26.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict, as printed
+     - Run
+   * - ``dedup_engine-metal``
+     - ``SIGNOFF PASS dedup_engine-metal: 29 passed; not applicable:
+       antenna, rebuilt, levels, faults, record``
+     - whole run with ``--record`` (``runs/signoff_dedup_engine_metal_1_2.txt``)
+   * - ``dedup_top-metal``
+     - ``SIGNOFF OPEN dedup_top-metal (not signed off): 29 passed; open:
+       frozen, ir; not applicable: antenna, rebuilt, faults``
+     - whole run (``runs/signoff_dedup_top_metal_1_2.txt``)
+
+``record`` is not applicable in the engine's run because that run wrote
+the figures. The top's figures were recorded by runs of its figure checks
+alone, its power after the engine's whole run, whose report the top's
+power reads. A first top record taken while the engine had only a partial
+report read 53.5 mW, since the top then counts no engine power, and was
+replaced by 927.0 mW.
+
+The metal engine keeps the base layers: ``frozen`` reports 0 cells added,
+removed, resized and moved and 58 nets routed again (the 26 new nets,
+the existing nets whose pins changed and the tie nets that lost loads).
+Setup +16.8 ps and hold +11.3 ps, clock slew 52.0 ps at TT, the same as
+the ECO engine's. Gate-level simulation passes all 12 runs on the
+synthesized and final netlists from three random starts and all ones,
+coverage is 100% of lines and branches, and mutants 29 of 30 and 19 of
+20 (survivors ``snapshot_link.sv:54`` and ``index_shard.sv:312``, the
+same two as the ECO engine's). ``bench_normal_spread_ratio`` is 0.512
+here against 0.452 for the ECO, because the ring run now draws more
+random numbers for the ``LOOKUP`` checks (limit 0.6).
+
+The top with the metal engine passes every check but its two ``tool:``
+rows (setup +17.2 ps, hold +6.9 ps, the ECO top's figures). ``ir`` reads
+10.345% VDD and 8.909% VSS with each engine's current at one point, as
+for the ECO top; ``frozen`` ends in the command's error on a start equal
+to the final layout. The own checks stand in: ``make ir-top-metal``
+reads 1.740% VDD and 1.817% VSS at the top (limit 2.25%), at most 2.233%
+and 2.242% with the engine's own drop (limit 3%), and ``make
+check-top-metal-frozen`` finds the top's DEF equal to the frozen one. Its
+mutant survivors are the ECO top's three (``clock_gate.sv:14``,
+``sha256_core.sv:213`` and the scrub set's top bit, now at
+``index_shard.sv:282``).
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing-metal``
+     - setup +10.1 ps at SS, hold +7.3 ps at FF
+   * - ``make metal-next-state``
+     - 21,445 registers agree over 3 x 4,096 random states
+   * - ``make equiv-engine-metal``
+     - equivalent (the proof's certificate accepted)
+   * - ``make scan-shift-metal``
+     - 12 engine chains (21,418 flops) and 57 top chains pass
+   * - ``make check-vt-metal``
+     - SLVT 4.0% of the block
+   * - ``make check-flow-metal``
+     - setup +10.1 ps, hold +12.1 ps, no router violation, clock slew
+       margin 2.7 ps, spares pass with 26 used in five groups
+   * - ``make check-metal-loop``
+     - boundary loop 56.0 ps (at least 10)
+   * - ``make check-top-metal-frozen``, ``make xcheck-metal``
+     - pass
+   * - ``make ir-top-metal``
+     - as above
+
+Not run here: the release run from a clean checkout, ``.ci/run`` on the
+last commit (see ``runs/ci_times.rst``), and the DRC draws beyond those in
+``runs/drc_windows.rst``.
