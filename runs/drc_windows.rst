@@ -169,6 +169,50 @@ spine's signal wire, and a window over an engine is read about a third as
 often. With three draws (default, seeds 3 and 4) the shares were 40.4%,
 33.9% and 268 of 312.
 
+Windows read on the metal engine
+--------------------------------
+
+The metal engine of ``7dc4a14`` (final DEF ``90908f4e...``) on the
+project build: the default draw of its whole sign-off run and seeds 9, 10
+and 11, each with its own ``--out`` (``build/signoff/drc-metal-sN``), on
+2026-12-26. The fix's changed nets are the 54 of
+``build/dedup_engine_metal/steps/touched.nets`` (the 26 new nets, the
+existing nets whose pins moved and the tie nets that lost loads), 1,258 um
+of routed wire, and ``--nets`` gives the share of that length inside the
+windows read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict, seconds
+     - Windows read
+     - Over SRAMs
+   * - seed 0 (whole run)
+     - pass, 1,129
+     - 107
+     - 15
+   * - seed 9
+     - pass, 1,211
+     - 107
+     - 12
+   * - seed 10
+     - pass, 1,362
+     - 107
+     - 10
+   * - seed 11
+     - pass, 1,317
+     - 107
+     - 11
+   * - the four together
+     -
+     - 269 of 532 (50.6%)
+     - 36 of 225 (16.0%)
+
+The four draws read 715.9 um of the changed nets' 1,258.3 um (56.9%), or
+56.6% without the tie nets. No draw has a judged marker. The release run
+of 1.2 has not been made, so these draws are on the project build only.
+
 Markers
 -------
 
