@@ -84,6 +84,33 @@ Own checks
    * - ``make ir-top-metal``
      - as above
 
+Known weaknesses
+----------------
+
+* The delivery bound is checked to about 1.5 ``ring_clk`` cycles: the
+  lookup race test rests on the specified 18-cycle lookup latency, and the
+  design takes 12, so a delivery up to about 1.5 cycles late passes. The
+  16 cycles are counted from the edge after the node takes byte 5 of the
+  write.
+* A core reset's clearing of the core copy cannot be seen at the ports,
+  since the ingress stays stopped until the resend. The restore is checked
+  before the first lookup after the restart, and a restore held off 511
+  cycles passes.
+* A scrub while forced is run, and young ways stay valid, but the
+  clearing of old ways in such a scrub needs 2^21 allocations and rests on
+  the model alone.
+* ``forced_traffic`` says little about the exact switching cycle, since
+  under back-pressure many lookups fall inside a write's window; its count
+  of references served before a write and sent after it was at least 3
+  over 12 seeds, so another seed could fail that check.
+* The model keeps only the latest pending write when the value is fixed
+  at ``core_ready``.
+* ``ring,normal`` now runs with ``LOOKUP`` set on some engines after its
+  register checks, and it fails at seed 3 (as in the ECO bench) and seed 5
+  on its own data construction; sign-off uses seed 1.
+* ``make metal-next-state`` is a random simulation, not a proof; the proof
+  is ``make equiv-engine-metal`` and sign-off's ``equiv`` and ``rtl``.
+
 Not run here: the release run from a clean checkout, ``.ci/run`` on the
 last commit (see ``runs/ci_times.rst``), and the DRC draws beyond those in
 ``runs/drc_windows.rst``.
