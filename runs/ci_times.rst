@@ -132,3 +132,15 @@ started at 0 and 39 s) and the early sign-off of each level (347 s and
 The same on a fresh clone of ``3b3a10a`` (release 1.1's design and bench
 with later records) passed in 1,105 seconds, again set by the ECO top's
 bench (1,065 s, started at 40 s).
+
+With the metal fix (``3db5809``), CI also makes the metal fix's patched
+copy and synthesis, runs the metal stage, its next-state comparison, its
+equivalence proof, its flow and spares check and loop check, and the
+metal engine's bench groups. ``.ci/run`` with an empty ``HOME`` on a fresh
+clone passed in 1,709 seconds (28.5 minutes). Its ``build/ci_times.txt``
+is ``runs/ci_times_3db5809.txt``. A DRC draw of the metal engine was still
+running on three of the other lane's cores for the first four minutes.
+The run is now set by the layout lane: the metal engine's bench (444 s)
+starts at 1,265 s, after the ECO engine's, because the engine benches
+take the layout's cores one at a time. The metal checks in the other lane
+took 97 s after the metal stage, which ended at 884 s.

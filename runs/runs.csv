@@ -93,3 +93,4 @@ signoff,dedup_engine_metal,16.8,,11.3,,0,50629,91632,7dc4a14,"project build: SIG
 signoff,dedup_top_metal,17.2,,6.9,,0,239164,51283,f9c1016,"project build: SIGNOFF OPEN 29 passed; open only frozen (error) and ir (tool rows, 10.345%); own IR 1.740%/1.817%; 927.0 mW"
 flat,dedup_top_metal,10.1,0.0,7.3,,,,,7dc4a14,project build make flat-timing-metal; boundary skew 11.7 ps
 drc,dedup_engine_metal,,,,,0,,,7dc4a14,"default draw and seeds 9, 10, 11 on the project build: all pass with no judged marker; 269 of 532 windows (50.6%), 36 of 225 over SRAMs; 56.9% of the changed nets' 1258 um read"
+ci,dedup_engine_metal,,,,,,,,3db5809,.ci/run with empty HOME on a fresh clone and empty build: pass in 1709 s with the metal lanes
