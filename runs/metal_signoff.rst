@@ -56,6 +56,16 @@ mutant survivors are the ECO top's three (``clock_gate.sv:14``,
 ``sha256_core.sv:213`` and the scrub set's top bit, now at
 ``index_shard.sv:282``).
 
+One database from committed files
+---------------------------------
+
+The metal stage reads only the ECO engine's final database and committed
+files. Its final DEF has SHA-256 ``90908f4e...`` in CI's order (fresh
+clone of ``3db5809``, empty build, layout then ECO then metal stage) and
+on the project build, where the ECO engine's whole sign-off had written
+its parasitics before the metal stage ran, as in ``make signoff``'s
+order. The ECO DEF is ``d9cb139b...`` in both, as in 1.1.
+
 Own checks
 ----------
 
