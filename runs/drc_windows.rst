@@ -173,9 +173,9 @@ Windows read on the metal engine
 --------------------------------
 
 The metal engine of ``7dc4a14`` (final DEF ``90908f4e...``) on the
-project build: the default draw of its whole sign-off run and seeds 9, 10
-and 11, each with its own ``--out`` (``build/signoff/drc-metal-sN``), on
-2026-12-26. The fix's changed nets are the 54 of
+project build: the default draw of its whole sign-off run and seeds 9 to
+14, each with its own ``--out`` (``build/signoff/drc-metal-sN``), on
+2026-12-26. Seeds 12, 13 and 14 ran side by side, each on five cores. The fix's changed nets are the 54 of
 ``build/dedup_engine_metal/steps/touched.nets`` (the 26 new nets, the
 existing nets whose pins moved and the tie nets that lost loads), 1,258 um
 of routed wire, and ``--nets`` gives the share of that length inside the
@@ -204,13 +204,30 @@ windows read.
      - pass, 1,317
      - 107
      - 11
-   * - the four together
+   * - seed 12
+     - pass, 972
+     - 107
+     - 13
+   * - seed 13
+     - pass, 968
+     - 107
+     - 13
+   * - seed 14
+     - pass, 958
+     - 107
+     - 16
+   * - the first four together
      -
      - 269 of 532 (50.6%)
      - 36 of 225 (16.0%)
+   * - all seven together
+     -
+     - 336 of 532 (63.2%)
+     - 59 of 225 (26.2%)
 
-The four draws read 715.9 um of the changed nets' 1,258.3 um (56.9%), or
-56.6% without the tie nets. No draw has a judged marker. The release run
+The first four draws read 715.9 um of the changed nets' 1,258.3 um
+(56.9%), all seven 927.7 um (73.7%), or 73.6% without the tie nets. No
+draw has a judged marker. The release run
 of 1.2 has not been made, so these draws are on the project build only.
 
 Markers

@@ -94,3 +94,4 @@ signoff,dedup_top_metal,17.2,,6.9,,0,239164,51283,f9c1016,"project build: SIGNOF
 flat,dedup_top_metal,10.1,0.0,7.3,,,,,7dc4a14,project build make flat-timing-metal; boundary skew 11.7 ps
 drc,dedup_engine_metal,,,,,0,,,7dc4a14,"default draw and seeds 9, 10, 11 on the project build: all pass with no judged marker; 269 of 532 windows (50.6%), 36 of 225 over SRAMs; 56.9% of the changed nets' 1258 um read"
 ci,dedup_engine_metal,,,,,,,,3db5809,.ci/run with empty HOME on a fresh clone and empty build: pass in 1709 s with the metal lanes
+drc,dedup_engine_metal,,,,,0,,,7dc4a14,"seeds 12, 13, 14 side by side on the project build: all pass with no judged marker; with the default draw and seeds 9 to 11, 336 of 532 windows (63.2%), 59 of 225 over SRAMs; 73.7% of the changed nets' length read"
