@@ -65,7 +65,7 @@ xcheck-eco: $(ECO_SRC)/rtl/engine.f
 
 .PHONY: check-vt-eco
 check-vt-eco:
-	python3 scripts/check_vt.py $(ECO_ENGINE)/final/final.v build/dedup_top/final/final.v
+	python3 scripts/check_vt.py --engine $(ECO_ENGINE)/final/final.v --top build/dedup_top/final/final.v
 
 # every ECO database and view that the ECO's sign-off reads
 .PHONY: eco-build

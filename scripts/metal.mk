@@ -145,7 +145,7 @@ scan-shift-metal:
 	  SCAN_ENGINE_NETLIST=$(METAL_ENGINE)/final/final.v SCAN_ENGINE_REPORT=$(ECO_ENGINE)/reports/scan_chains.json
 
 check-vt-metal:
-	python3 scripts/check_vt.py $(METAL_ENGINE)/final/final.v build/dedup_top/final/final.v
+	python3 scripts/check_vt.py --engine $(METAL_ENGINE)/final/final.v --top build/dedup_top/final/final.v
 
 # router violations, slack and clock slew of the metal engine, and its
 # spares: those of flow/metal/gates.tsv on their nets, the rest tied

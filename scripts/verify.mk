@@ -216,9 +216,10 @@ flat-timing: spef-engine spef-top
 	python3 scripts/check_flow.py --level flat --reports build/flat/reports --stage flat \
 	  --setup-report build/flat/reports/setup.rpt --hold-report build/flat/reports/hold.rpt
 
-# SLVT share of every level's final netlist
+# SLVT share of the logic cells of each level and of the whole block,
+# the engine counted once for each of its four instances
 check-vt:
-	python3 scripts/check_vt.py build/dedup_engine/final/final.v build/dedup_top/final/final.v
+	python3 scripts/check_vt.py --engine build/dedup_engine/final/final.v --top build/dedup_top/final/final.v
 
 # Python packages of the scripts, each installed for python3 when its
 # import fails. pip installs into the active virtual environment, or else
