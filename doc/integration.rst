@@ -61,12 +61,11 @@ the final DEF.
 The static drop limit of 3% of the supply is shared between the levels:
 2.25% for the top's grid, from the bumps to the engines' pins and the
 spine's cells, and 0.75% inside each engine. The chip's grid above the
-bumps is not counted in either. Our own check, which draws each engine's
-current at its pins, reads 1.71% (VDD) and 1.79% (VSS) at the top, and
-2.09% and 2.48% with the engine's own drop (``make ir-top`` on the layout
-of ``63b4bb4``). The sign-off command draws each engine's whole current at
-one point and reads about 10%, which is a fault of the tool
-(``runs/ir_top.rst``).
+bumps is not counted in either. Our own check (``make ir-top``), which
+draws each engine's current at its pins, gives the figures of the current
+release in the README's target table. The sign-off command draws each
+engine's whole current at one point and reads about 10%, which is a fault
+of the tool (``runs/ir_top.rst``).
 
 Clocks
 ------
@@ -189,9 +188,12 @@ Resets
 
 Both resets are active low and asynchronous at the pins, with
 synchronizers inside. Their minimum lengths and their effects are in
-``interface.rst``. After a core reset software must wait for
-``core_ready`` and then write ``CONTROL.ingress_enable``, and the job DMA
-must restart at a job boundary.
+``interface.rst``. At power-up, ``core_rst_n`` must not rise before
+``ring_rst_n`` has been low for eight ``ring_clk`` cycles. After a core
+reset software must wait for ``core_ready`` and then write
+``CONTROL.ingress_enable``, and the job DMA must restart at a job
+boundary. Descriptors of a lost job can have left before the reset, so
+the receiver must drop every incomplete job at a core reset.
 
 Test
 ----

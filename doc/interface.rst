@@ -38,15 +38,19 @@ Clocks and resets
      - Scan chains. ``scan_out`` is 0 in the RTL and is stitched after
        synthesis.
 
-Each reset is synchronized inside the subsystem, and its effect starts and
-ends two cycles of its own clock after the port changes. We say that a
-domain is in reset from that point on.
+Each reset is synchronized inside the subsystem. Its effect starts and
+ends two to four ``ring_clk`` cycles (ring) or two to five ``core_clk``
+cycles (core) after the port changes, because a change that arrives late
+in a cycle is taken one edge later. We say that a domain is in reset from
+that point on.
 
 Minimum lengths: ``core_rst_n`` must stay low for at least 16 ``core_clk``
 cycles and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles. Both clocks
 must run during either reset. These lengths cover the synchronizer, the
 cycle in which the clock gates open, and the handshakes between the
-domains, which complete on their own during a reset of either side.
+domains, which complete on their own during a reset of either side. At
+power-up, ``core_rst_n`` must not rise before ``ring_rst_n`` has been low
+for eight ``ring_clk`` cycles.
 
 Ingress
 -------
@@ -87,14 +91,18 @@ A job starts with the first beat on a TID after reset or after a beat with
 ``tlast`` on that TID. A job holds 1 to 65,536 bytes. Each new job is given
 to the lowest-numbered engine that holds no job, and one always exists
 because there are four engines and four TIDs. Which engine takes a job is
-not visible at the ports.
+not visible at the ports. The subsystem takes 27 bytes a cycle when the
+job DMA interleaves the four TIDs with at most eight beats in a row on one
+TID.
 
 ``s_axis_tready`` is low while the core is in reset, and after a core reset
 it stays low until software writes 1 to ``CONTROL.ingress_enable`` of the
 top node. A job that was in flight at a core reset is lost whole, and no
 descriptor of it leaves after the reset. The job DMA must therefore resume
-at a job boundary. Writing 0 to ``ingress_enable`` stops the ingress after
-at most two more beats, inside a job too.
+at a job boundary. Descriptors of a lost job can have left before the
+reset, so the receiver must drop every incomplete job at a core reset.
+Writing 0 to ``ingress_enable`` stops the ingress after at most two more
+beats, inside a job too.
 
 Egress
 ------
@@ -308,7 +316,7 @@ shard served before the write took effect can still leave after it, since
 the merge holds descriptors while ``m_axis_tready`` is low.
 
 A ring reset alone returns ``LOOKUP`` to 0 and leaves the core's copy as
-it was, but the next write to any engine register delivers every register
+it was, but the next write to any engine address delivers every register
 to the core, ``LOOKUP`` = 0 among them. Software that wants the mode kept
 across a ring reset must therefore write ``LOOKUP`` first after the reset,
 before any other register and before ``ingress_enable``. A core reset
@@ -355,7 +363,8 @@ Where requests meet
 Latency: from the cycle in which a digest completes to the cycle in which
 its descriptor is valid on ``m_axis_tdata``, at most 18 ``core_clk``
 cycles pass when no other lookup or descriptor is ahead of it and
-``m_axis_tready`` is high.
+``m_axis_tready`` is high. It is the same for every engine and shard, hit
+or miss, and the digest's completion is not visible at the ports.
 
 The ring
 --------
@@ -376,7 +385,10 @@ The ring
 The ring has no flow control. A packet is six bytes on consecutive cycles
 with ``ring_in_valid`` high. A cycle with ``valid`` low ends any packet
 that is not complete. Its bytes pass on, but it is not served, and a write
-in it never takes effect. Packets can follow each other with no gap.
+in it never takes effect. A node sets ``done`` in byte 0 before it can
+know whether the packet will be whole, so a cut packet can come back with
+``done`` set although it was not served. Packets can follow each other
+with no gap.
 
 .. list-table:: Packet
    :header-rows: 1
@@ -397,11 +409,16 @@ Each node delays the ring by one ``ring_clk`` cycle, so a byte sent leaves
 write whose ``done`` bit is 0: it sets ``done``, and on a read it puts the
 register's value into bytes 2 to 5. A write takes effect once byte 5 has
 passed. A packet that comes back with ``done`` at 0 named no node. An
-address that a node does not map reads 0 and ignores writes.
+address that a node does not map reads 0, and a write to it or to a
+read-only register changes no register. Every write that a node serves,
+whatever its address, sends all of that node's registers to the core, so
+after a ring reset alone such a write hands the core the reset values.
 
 While its domain is in reset, a node passes nothing (``ring_out_valid``
 is 0). Software must keep ``ring_in_valid`` low during a ring reset and for
-two ``ring_clk`` cycles after ``ring_rst_n`` rises.
+four ``ring_clk`` cycles after ``ring_rst_n`` rises.
+
+Bits that a register does not name read 0 and ignore writes.
 
 .. list-table:: Top node registers
    :header-rows: 1
@@ -419,7 +436,7 @@ two ``ring_clk`` cycles after ``ring_rst_n`` rises.
    * - 0x01
      - ``STATUS``
      - RO
-     - 0
+     - see text
      - Bit 0 ``core_ready``: the core is out of reset and holds the
        configuration.
    * - 0x02
@@ -436,7 +453,7 @@ two ``ring_clk`` cycles after ``ring_rst_n`` rises.
      - ``DESCRIPTORS``
      - RO
      - 0
-     - Descriptors sent on the egress.
+     - Descriptors accepted on ``m_axis``.
 
 .. list-table:: Engine node registers
    :header-rows: 1
@@ -470,7 +487,9 @@ two ``ring_clk`` cycles after ``ring_rst_n`` rises.
      - ``CHUNKS``
      - RO
      - 0
-     - Descriptors of this engine's lookups.
+     - Descriptors of this engine's lookups, counted when the engine
+       hands each to the merge, which can be long before it leaves while
+       ``m_axis_tready`` is low.
    * - 0x05
      - ``HITS``
      - RO
@@ -480,13 +499,14 @@ two ``ring_clk`` cycles after ``ring_rst_n`` rises.
      - ``BYTES``
      - RO
      - 0
-     - Job bytes taken by this engine.
+     - Job bytes taken by this engine, counted when it takes them from its
+       queue, after the beats queued ahead of them.
    * - 0x07
      - ``NORMAL``
      - RW
      - 0x00000800
-     - ECO design: bits 11:0, normal chunk size in bytes. Bits 31:12 read
-       0 and ignore writes. Frozen design: spare, reads 0.
+     - ECO design: bits 11:0, normal chunk size in bytes. Frozen design:
+       spare, reads 0.
    * - 0x08
      - ``MASK2``
      - RW
@@ -498,12 +518,13 @@ two ``ring_clk`` cycles after ``ring_rst_n`` rises.
      - RW
      - 0
      - Metal fix: bit 0 ``force_miss``, every lookup of this engine's shard
-       is a miss. Bits 31:1 read 0 and ignore writes. Frozen and ECO
-       designs: spare, reads 0.
+       is a miss. Frozen and ECO designs: spare, reads 0.
 
-Counters are 32 bits and wrap. They are copied to the ring domain
-continuously, and a read returns a value at most 16 ``ring_clk`` cycles
-old, except around a core reset.
+Counters are 32 bits and wrap. Each counts at the event that its
+description names, and is copied to the ring domain continuously, so a
+read returns the count as it stood at most 16 ``ring_clk`` cycles earlier,
+except around a reset. After a ring reset a counter reads 0 for up to 16
+``ring_clk`` cycles.
 
 A core reset stops the copy, and the ring keeps the counts it took last.
 A read during the reset returns those counts, as they stood at most 16
@@ -516,7 +537,8 @@ the reset it reads 0 until the ingress is enabled again.
 
 Configuration reaches the core after a write, in at most 16 ``ring_clk``
 cycles. After a core reset the ring nodes send every register to the core
-again, and ``core_ready`` rises once that is done. The top node first
+again, and ``core_ready`` rises once that is done, within 32 ``ring_clk``
+cycles after the later of the two resets ends. The top node first
 clears ``ingress_enable``, so the ingress stays stopped until software
 writes it again after ``core_ready`` is 1.
 
@@ -537,7 +559,8 @@ Resets
        ``ingress_enable``.
    * - ``ring_rst_n`` alone
      - Packets in flight on the ring are lost, and every ring register
-       returns to its reset value. The core keeps the configuration that
+       returns to its reset value. A ring reset alone leaves
+       ``core_ready`` at 1. The core keeps the configuration that
        it last received and goes on working, so a read can show a default
        that the core does not use. Software must write every register
        again after a ring reset, ``LOOKUP`` first in the metal fix.
