@@ -19,7 +19,8 @@ hold +7.3 ps, DRC passing on 500 of 2,496 windows. The command's drop
 solver read 10.23% VDD and 8.81% VSS. Then the project's own checks ran
 and passed: ``ir-top`` 1.715% VDD and 1.787% VSS at the top, the reset
 check, scan shift of both levels (12 and 57 chains), flat timing (+0.6 ps,
-+7.5 ps), the SLVT share (3.9%), both floorplans and the flow reports.
++7.5 ps), the SLVT share (3.9% by the old count, which counted fill
+and each engine once, ``runs/slvt_share.rst``), both floorplans and the flow reports.
 ``make signoff`` exited 0 after 85 minutes (14:21 to 15:46), with
 ``--record``; its ``runs/signoff.csv`` is the committed one.
 

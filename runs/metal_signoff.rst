@@ -83,7 +83,8 @@ Own checks
    * - ``make scan-shift-metal``
      - 12 engine chains (21,418 flops) and 57 top chains pass
    * - ``make check-vt-metal``
-     - SLVT 4.0% of the block
+     - SLVT 11.6% of the whole block's logic cells, from the mended check
+       on the same layout (``runs/slvt_share.rst``)
    * - ``make check-flow-metal``
      - setup +10.1 ps, hold +12.1 ps, no router violation, clock slew
        margin 2.7 ps, spares pass with 26 used in five groups

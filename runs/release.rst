@@ -97,8 +97,9 @@ Own checks
      - +0.6 ps, +7.5 ps
      - +0.6 ps, +7.5 ps
    * - SLVT share of the whole block (at most 35%)
-     - 3.9%
-     - 4.0%
+     - 3.9% by the old count, which counted fill and each engine once
+       (``runs/slvt_share.rst``)
+     - 4.0% by the old count
    * - Flow reports (setup, hold, router violations)
      - engine +0.6 ps, +13.4 ps, 0; top +12.0 ps, +6.3 ps, 0
      - ECO engine +0.6 ps, +13.4 ps, 0

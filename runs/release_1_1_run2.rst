@@ -121,8 +121,8 @@ first release run.
      - at most 11.2 ps
      - at most 11.7 ps
    * - SLVT share of the whole block (limit 35%)
-     - 3.9%
-     - 4.0%
+     - 10.8% (mended check on the same layouts, ``runs/slvt_share.rst``)
+     - 11.6% (the same)
    * - Boundary-loop setup slack
      - 139.9 ps (at least 100)
      - 56.0 ps (at least 10)

@@ -95,3 +95,6 @@ flat,dedup_top_metal,10.1,0.0,7.3,,,,,7dc4a14,project build make flat-timing-met
 drc,dedup_engine_metal,,,,,0,,,7dc4a14,"default draw and seeds 9, 10, 11 on the project build: all pass with no judged marker; 269 of 532 windows (50.6%), 36 of 225 over SRAMs; 56.9% of the changed nets' 1258 um read"
 ci,dedup_engine_metal,,,,,,,,3db5809,.ci/run with empty HOME on a fresh clone and empty build: pass in 1709 s with the metal lanes
 drc,dedup_engine_metal,,,,,0,,,7dc4a14,"seeds 12, 13, 14 side by side on the project build: all pass with no judged marker; with the default draw and seeds 9 to 11, 336 of 532 windows (63.2%), 59 of 225 over SRAMs; 73.7% of the changed nets' length read"
+vt,dedup_block,,,,,,,545118,5028823,"make check-vt, mended check (logic cells only, engine x4): SLVT 10.8% of the whole block; engine 12.3% of 118494, top 0.6% of 71142; old count read 3.9%"
+vt,dedup_block_eco,,,,,,,555486,5028823,"make check-vt-eco: SLVT 11.6% of the whole block; ECO engine 13.2% of 121086; old count read 4.0%"
+vt,dedup_block_metal,,,,,,,555486,5028823,"make check-vt-metal: SLVT 11.6% of the whole block, as with the ECO engine (no cell changed)"
