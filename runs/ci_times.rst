@@ -144,3 +144,14 @@ The run is now set by the layout lane: the metal engine's bench (444 s)
 starts at 1,265 s, after the ECO engine's, because the engine benches
 take the layout's cores one at a time. The metal checks in the other lane
 took 97 s after the metal stage, which ended at 884 s.
+
+On a new machine of the same kind (15 cores, 48 GB), ``.ci/run`` with an
+empty ``HOME`` on a fresh clone of ``dd264a8`` passed in 3,608 seconds
+(60 minutes), with nothing else running. The steps and their order are
+those of ``3db5809``, but every step took about two to two and a half
+times as long (``place-engine`` 233 s against 88, ``route-top`` 198 s
+against 85, the ECO top's bench 1,463 s against 1,073). The run is set by
+the layout lane, whose metal engine bench ended at 3,608 s. Its
+``build/ci_times.txt`` is ``runs/ci_times_dd264a8.txt``. The aim of about
+30 minutes is not met on this machine, and the cause of the slower steps
+was not looked into.
