@@ -312,3 +312,24 @@ rails to M5 and the model does carry them.
      - error: the engine run is at 0.77 V and the top run at 0.7 V
    * - Every V4 via of the stacks moved by 1 nm
      - error: 69,856 loads not connected to any bump
+
+Retry on signoff 1.6d
+---------------------
+
+On 2026-12-26 the row was tried again on a new build of the 1.1 layouts
+(``a71967a``, final DEFs as in the release run of 1.1). The engine's
+whole run came first (``SIGNOFF PASS dedup_engine: 29 passed``, as in
+the release run), then the top's ``signoff run --only ir``:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 1629 s
+           fail drop/VDD: 10.273 % (at most 2.25), 71.9 mV at u_engine_0 (192.591, 241.737)
+           fail drop/VSS: 8.8474 % (at most 2.25), 61.9 mV at u_engine_3 (577.719, 69.147)
+
+These are the figures of the whole runs of 1.1, with the worst drop again
+at an engine's centre. An earlier retry with ``--only ir`` read 0.714%
+only because no whole engine run lay beside it, so that it counted no
+engine power. The row stays open on its ``tool:`` reason. The rows of the
+ECO and metal tops were not run again for ``ir``. Their ``frozen`` rows
+were, with ``--only frozen``, and ended in the same error.

@@ -98,3 +98,5 @@ drc,dedup_engine_metal,,,,,0,,,7dc4a14,"seeds 12, 13, 14 side by side on the pro
 vt,dedup_block,,,,,,,545118,5028823,"make check-vt, mended check (logic cells only, engine x4): SLVT 10.8% of the whole block; engine 12.3% of 118494, top 0.6% of 71142; old count read 3.9%"
 vt,dedup_block_eco,,,,,,,555486,5028823,"make check-vt-eco: SLVT 11.6% of the whole block; ECO engine 13.2% of 121086; old count read 4.0%"
 vt,dedup_block_metal,,,,,,,555486,5028823,"make check-vt-metal: SLVT 11.6% of the whole block, as with the ECO engine (no cell changed)"
+signoff,dedup_engine,8.8,,,,0,,,a71967a,"whole run on a new build of the 1.1 layout (signoff 1.6d, -j 10, 44 min): SIGNOFF PASS 29 passed, as in the release run of 1.1"
+signoff,dedup_top,,,,,,,,a71967a,"--only ir with the engine's whole run beside it: 10.273% VDD, 8.8474% VSS, as in the whole runs of 1.1; row dedup_top:ir stays open"
